@@ -285,3 +285,38 @@ The first sample or tap word accepted after ``rst_n`` rises is the one present a
 the third rising ``clk`` edge after the rise. The ring shifts from the third
 rising ``ring_clk`` edge after ``ring_rst_n`` rises. ``dec_valid`` is low
 throughout the core reset and until the first block has been traced back.
+
+Tile ports
+==========
+
+Lane ``l`` (0 to 7) of a decision bus uses ``valid[l]``, ``last[l]``,
+``best[2l+1:2l]`` and ``bits[8l+7:8l]``.
+
+==================  ===  ====  =====  ==========================================
+Port                Dir  Bits  Edge   Use
+==================  ===  ====  =====  ==========================================
+clk                 in   1     north  core clock
+scan_en             in   1     north  scan shift enable
+scan_in             in   2     north  scan chain inputs
+scan_out            out  2     north  scan chain outputs (tied low in the RTL)
+w_rst_n             in   1     west   synchronous core reset, active low
+e_rst_n             out  1     east   reset to the next tile
+w_smp_data          in   64    west   sample word
+w_smp_sel           in   8     west   one-hot tile select
+w_smp_slot          in   2     west   local slot
+w_smp_first         in   1     west   word 0 of a block
+e_smp_*             out        east   the same bus, one register later
+w_tap_data          in   64    west   tap word (shift amount in bits 63:60 of word 0)
+w_tap_sel           in   8     west   one-hot tile select
+w_tap_slot          in   2     west   local slot
+w_tap_word          in   2     west   tap word number
+e_tap_*             out        east   the same bus, one register later
+w_dec_valid         out  8     west   lane valid
+w_dec_last          out  8     west   lane carries step 255
+w_dec_best          out  16    west   best end state, with last
+w_dec_bits          out  64    west   decision byte
+e_dec_*             in         east   the same lanes from the next tile
+==================  ===  ====  =====  ==========================================
+
+The tile's own reset is ``w_rst_n`` after its hop register, so tile ``t`` leaves
+reset ``t+1`` cycles after the top's synchronized reset reaches the bus.
