@@ -1,0 +1,24 @@
+module mlsd_reset_sync (
+  input  logic clk,
+  input  logic reset_in_n,
+  output logic reset_out_n
+);
+
+  logic first_stage;
+  logic second_stage;
+
+  // the raw pin resets both flops, so the output falls at the first edge
+  // of a reset and rises two edges after its end
+  always_ff @(posedge clk) begin
+    if (!reset_in_n) begin
+      first_stage <= 1'b0;
+      second_stage <= 1'b0;
+    end else begin
+      first_stage <= 1'b1;
+      second_stage <= first_stage;
+    end
+  end
+
+  assign reset_out_n = second_stage;
+
+endmodule
