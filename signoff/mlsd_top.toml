@@ -1,0 +1,46 @@
+include = "signoff/mlsd_top.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/mlsd_top/synth/mlsd_top.v"
+def = "build/mlsd_top/final/mlsd_top.def"
+gds = "build/mlsd_top/final/mlsd_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mlsd_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mlsd_top.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.v"]
+
+[[macro]]
+name = "mlsd_tile"
+lef = "build/mlsd_tile/views/mlsd_tile.lef"
+gds = "build/mlsd_tile/final/mlsd_tile.gds"
+lib = { slow = "build/mlsd_tile/views/mlsd_tile_SS.lib", typical = "build/mlsd_tile/views/mlsd_tile_TT.lib", fast = "build/mlsd_tile/views/mlsd_tile_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched in the layout flow"
+
+# both resets are outside pins that enter through their own two-flop synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+reason = "asynchronous reset pins, each synchronized in its own domain"
