@@ -115,8 +115,8 @@ def initial_state(span=SPAN):
     return [0] * 4, [[0] * (span + 2) for _ in range(4)]
 
 
-def detect(samples, values, shift, span=SPAN, start=None, stats=None):
-    """Return the 256 decision bytes and the best end state of one block.
+def trellis(samples, values, shift, span=SPAN, start=None, stats=None):
+    """Return the 256 decision bytes, path metrics and survivors of one block.
 
     start replaces the step-0 state (path metrics, survivor symbols) and is
     only used to check that a case is sensitive to it.
@@ -174,6 +174,11 @@ def detect(samples, values, shift, span=SPAN, start=None, stats=None):
         survivor = new_survivor
         decisions.append(byte)
 
+    return decisions, pm, survivor
+
+
+def detect(samples, values, shift, span=SPAN, start=None, stats=None):
+    decisions, pm, _ = trellis(samples, values, shift, span, start, stats)
     return decisions, lowest_minimum(pm)
 
 
