@@ -5,10 +5,18 @@ package mlsd_pkg;
   localparam int STATES = 4;
   localparam int TAPS = SPAN + 2;
   localparam int TAP_WIDTH = 10;
+  localparam int TRIPLE_WIDTH = TAP_WIDTH + 2;
+  localparam int BASE_WIDTH = TAP_WIDTH + 2;
   localparam int SAMPLE_WIDTH = 8;
-  localparam int METRIC_WIDTH = 12;
   localparam int LEVEL_WIDTH = 9;
+  localparam int ENERGY_WIDTH = 2 * LEVEL_WIDTH;
+  localparam int BRANCH_WIDTH = 10;
+  localparam int METRIC_WIDTH = 12;
   localparam int SHIFT_WIDTH = 4;
+
+  // the bounds are the largest carrier plus three times the largest tap on every term
+  localparam int PARTIAL_WIDTH = $clog2(2048 + 1536 * SPAN) + 1;
+  localparam int FIELD_WIDTH = $clog2(2048 + 1536 * (SPAN + 1)) + 1;
 
   // block schedule
   localparam int TILES = 8;
@@ -29,5 +37,21 @@ package mlsd_pkg;
   localparam int SLOT_WIDTH = 2;
   localparam int STEP_WIDTH = 8;
   localparam int DECISION_WIDTH = 2 * STATES;
+
+  // a precedes b when (a - b) mod 4096 has its top bit set
+  function automatic logic metric_less(input logic [METRIC_WIDTH-1:0] a, input logic [METRIC_WIDTH-1:0] b);
+    logic [METRIC_WIDTH-1:0] difference;
+    difference = a - b;
+    return difference[METRIC_WIDTH-1];
+  endfunction
+
+  // lowest index among the smallest, as the tournament 0-1, 2-3, then winners
+  function automatic logic [1:0] best_of_four(input logic [STATES-1:0][METRIC_WIDTH-1:0] metric);
+    logic [1:0] low;
+    logic [1:0] high;
+    low = metric_less(metric[1], metric[0]) ? 2'd1 : 2'd0;
+    high = metric_less(metric[3], metric[2]) ? 2'd3 : 2'd2;
+    return metric_less(metric[high], metric[low]) ? high : low;
+  endfunction
 
 endpackage

@@ -74,15 +74,216 @@ module mlsd_tile
     end
   end
 
+  // words for this tile, taken after the hop
+  logic sample_take;
+  logic tap_take;
+
+  assign sample_take = e_smp_sel[7];
+  assign tap_take = e_tap_sel[7];
+
+  // block schedule
+  logic [SLOT_WIDTH-1:0] head;
+  logic                  copy;
+  logic                  start;
+  logic [SLOT_WIDTH-1:0] pending_slot;
+
+  mlsd_tile_schedule u_schedule (
+    .clk         (clk),
+    .rst         (rst),
+    .take        (sample_take),
+    .first       (e_smp_first),
+    .slot        (e_smp_slot),
+    .head        (head),
+    .copy        (copy),
+    .start       (start),
+    .pending_slot(pending_slot)
+  );
+
+  // tap sets
+  logic [1:0][STATES-1:0][BASE_WIDTH-1:0] field_base;
+  logic [1:0][SPAN-1:0][TAP_WIDTH-1:0]    field_single;
+  logic [1:0][SPAN-1:0][TRIPLE_WIDTH-1:0] field_triple;
+  logic [1:0][TAP_WIDTH-1:0]              level_single;
+  logic [1:0][TRIPLE_WIDTH-1:0]           level_triple;
+  logic [SHIFT_WIDTH-1:0]                 level_shift;
+
+  mlsd_tile_taps u_taps (
+    .clk         (clk),
+    .rst         (rst),
+    .scan_en     (scan_en),
+    .take        (tap_take),
+    .word        (e_tap_word),
+    .slot        (e_tap_slot),
+    .data        (e_tap_data),
+    .copy        (copy),
+    .copy_slot   (pending_slot),
+    .field_slot  (head),
+    .field_base  (field_base),
+    .field_single(field_single),
+    .field_triple(field_triple),
+    .level_slot  (head - 2'd1),
+    .level_single(level_single),
+    .level_triple(level_triple),
+    .level_shift (level_shift)
+  );
+
+  // recursion ring
+  logic                                                 state_valid;
+  logic [STEP_WIDTH-1:0]                                state_step;
+  logic [1:0]                                           state_position;
+  logic [STATES-1:0][SPAN-1:0][1:0]                     state_history;
+  logic [STATES-1:0][METRIC_WIDTH-1:0]                  state_metric;
+  logic [STATES-1:0][1:0]                               state_decision;
+
+  logic                                                 field_valid;
+  logic [STEP_WIDTH-1:0]                                field_step;
+  logic [1:0]                                           field_position;
+  logic [STATES-1:0][SPAN-1:0][1:0]                     field_history;
+  logic [STATES-1:0][METRIC_WIDTH-1:0]                  field_metric;
+  logic [1:0][STATES-1:0][PARTIAL_WIDTH-1:0]            field_partial;
+
+  logic                                                 level_valid;
+  logic [STEP_WIDTH-1:0]                                level_step;
+  logic [1:0]                                           level_position;
+  logic [STATES-1:0][SPAN-1:0][1:0]                     level_history;
+  logic [STATES-1:0][METRIC_WIDTH-1:0]                  level_metric;
+  logic [1:0][STATES-1:0][STATES-1:0][LEVEL_WIDTH-1:0]  level_level;
+
+  logic                                                 energy_valid;
+  logic [STEP_WIDTH-1:0]                                energy_step;
+  logic [1:0]                                           energy_position;
+  logic [STATES-1:0][SPAN-1:0][1:0]                     energy_history;
+  logic [STATES-1:0][METRIC_WIDTH-1:0]                  energy_metric;
+  logic [STATES-1:0][STATES-1:0][BRANCH_WIDTH-1:0]      energy_energy;
+  logic [SAMPLE_WIDTH-1:0]                              energy_sample;
+
+  logic [1:0]            start_position;
+  logic [SAMPLE_WIDTH-1:0] sample;
+
+  mlsd_tile_samples u_samples (
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .take         (sample_take),
+    .first        (e_smp_first),
+    .slot         (e_smp_slot),
+    .data         (e_smp_data),
+    .base_slot    (head),
+    .base_position(start_position),
+    .read_slot    (head - 2'd2),
+    .read_position(level_position),
+    .read_byte    (level_step[2:0]),
+    .sample       (sample)
+  );
+
+  mlsd_tile_field u_field (
+    .clk           (clk),
+    .rst           (rst),
+    .start         (start),
+    .start_position(start_position),
+    .state_valid   (state_valid),
+    .state_step    (state_step),
+    .state_position(state_position),
+    .state_decision(state_decision),
+    .state_history (state_history),
+    .state_metric  (state_metric),
+    .tap_base      (field_base),
+    .tap_single    (field_single),
+    .tap_triple    (field_triple),
+    .valid         (field_valid),
+    .step          (field_step),
+    .position      (field_position),
+    .history       (field_history),
+    .metric        (field_metric),
+    .partial       (field_partial)
+  );
+
+  mlsd_tile_level u_level (
+    .clk        (clk),
+    .rst        (rst),
+    .in_valid   (field_valid),
+    .in_step    (field_step),
+    .in_position(field_position),
+    .in_history (field_history),
+    .in_metric  (field_metric),
+    .in_partial (field_partial),
+    .tap_single (level_single),
+    .tap_triple (level_triple),
+    .tap_shift  (level_shift),
+    .valid      (level_valid),
+    .step       (level_step),
+    .position   (level_position),
+    .history    (level_history),
+    .metric     (level_metric),
+    .level      (level_level)
+  );
+
+  mlsd_tile_energy u_energy (
+    .clk        (clk),
+    .rst        (rst),
+    .in_valid   (level_valid),
+    .in_step    (level_step),
+    .in_position(level_position),
+    .in_history (level_history),
+    .in_metric  (level_metric),
+    .in_level   (level_level),
+    .in_sample  (sample),
+    .valid      (energy_valid),
+    .step       (energy_step),
+    .position   (energy_position),
+    .history    (energy_history),
+    .metric     (energy_metric),
+    .energy     (energy_energy),
+    .sample     (energy_sample)
+  );
+
+  mlsd_tile_acs u_acs (
+    .clk        (clk),
+    .rst        (rst),
+    .in_valid   (energy_valid),
+    .in_step    (energy_step),
+    .in_position(energy_position),
+    .in_history (energy_history),
+    .in_metric  (energy_metric),
+    .in_energy  (energy_energy),
+    .in_sample  (energy_sample),
+    .valid      (state_valid),
+    .step       (state_step),
+    .position   (state_position),
+    .history    (state_history),
+    .metric     (state_metric),
+    .decision   (state_decision)
+  );
+
+  // own lane, padded to D_TILE
+  logic                      lane_valid;
+  logic                      lane_last;
+  logic [1:0]                lane_best;
+  logic [DECISION_WIDTH-1:0] lane_bits;
+  logic                      state_last;
+
+  assign state_last = state_valid && (state_step == STEP_WIDTH'(BLOCK - 1));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lane_valid <= 1'b0;
+    end else begin
+      lane_valid <= state_valid;
+    end
+    lane_last <= state_last;
+    lane_best <= state_last ? best_of_four(state_metric) : 2'd0;
+    lane_bits <= state_valid ? state_decision : '0;
+  end
+
   // decision lanes
   always_ff @(posedge clk) begin
-    w_dec_last <= {e_dec_last[6:0], 1'b0};
-    w_dec_best <= {e_dec_best[13:0], 2'b00};
-    w_dec_bits <= {e_dec_bits[55:0], 8'h00};
+    w_dec_last <= {e_dec_last[6:0], lane_last};
+    w_dec_best <= {e_dec_best[13:0], lane_best};
+    w_dec_bits <= {e_dec_bits[55:0], lane_bits};
     if (rst) begin
       w_dec_valid <= '0;
     end else begin
-      w_dec_valid <= {e_dec_valid[6:0], 1'b0};
+      w_dec_valid <= {e_dec_valid[6:0], lane_valid};
     end
   end
 

@@ -1,0 +1,71 @@
+module mlsd_tile_level
+  import mlsd_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+
+  input  logic                                      in_valid,
+  input  logic [STEP_WIDTH-1:0]                     in_step,
+  input  logic [1:0]                                in_position,
+  input  logic [STATES-1:0][SPAN-1:0][1:0]          in_history,
+  input  logic [STATES-1:0][METRIC_WIDTH-1:0]       in_metric,
+  input  logic [1:0][STATES-1:0][PARTIAL_WIDTH-1:0] in_partial,
+
+  input  logic [1:0][TAP_WIDTH-1:0]                 tap_single,
+  input  logic [1:0][TRIPLE_WIDTH-1:0]              tap_triple,
+  input  logic [SHIFT_WIDTH-1:0]                    tap_shift,
+
+  output logic                                      valid,
+  output logic [STEP_WIDTH-1:0]                     step,
+  output logic [1:0]                                position,
+  output logic [STATES-1:0][SPAN-1:0][1:0]          history,
+  output logic [STATES-1:0][METRIC_WIDTH-1:0]       metric,
+  output logic [1:0][STATES-1:0][STATES-1:0][LEVEL_WIDTH-1:0] level
+);
+
+  logic [1:0][STATES-1:0][STATES-1:0][LEVEL_WIDTH-1:0] next_level;
+
+  // add h0 x(a), shift and saturate
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      logic signed [FIELD_WIDTH-1:0] single;
+      logic signed [FIELD_WIDTH-1:0] triple;
+      single = FIELD_WIDTH'($signed(tap_single[c]));
+      triple = FIELD_WIDTH'($signed(tap_triple[c]));
+      for (int s = 0; s < STATES; s++) begin
+        logic signed [FIELD_WIDTH-1:0] partial;
+        logic signed [FIELD_WIDTH-1:0] field [STATES];
+        partial = FIELD_WIDTH'($signed(in_partial[c][s]));
+        field[0] = partial - triple;
+        field[1] = partial - single;
+        field[2] = partial + single;
+        field[3] = partial + triple;
+        for (int a = 0; a < STATES; a++) begin
+          logic signed [FIELD_WIDTH-1:0] shifted;
+          shifted = field[a] >>> tap_shift;
+          if (shifted > FIELD_WIDTH'(255)) begin
+            next_level[c][s][a] = 9'd255;
+          end else if (shifted < -FIELD_WIDTH'(256)) begin
+            next_level[c][s][a] = -9'sd256;
+          end else begin
+            next_level[c][s][a] = shifted[LEVEL_WIDTH-1:0];
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid <= 1'b0;
+    end else begin
+      valid <= in_valid;
+    end
+    step <= in_step;
+    position <= in_position;
+    history <= in_history;
+    metric <= in_metric;
+    level <= next_level;
+  end
+
+endmodule
