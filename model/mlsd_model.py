@@ -111,6 +111,8 @@ def branch_metric(sample, field_re, field_im, shift):
     return abs((energy >> 8) - sample)
 
 
+# Survivor rows are indexed by the age i of the decision, so entries 0 and 1
+# stay unused.
 def initial_state(span=SPAN):
     return [0] * 4, [[0] * (span + 2) for _ in range(4)]
 
