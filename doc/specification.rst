@@ -9,8 +9,15 @@ with per-survivor field hypotheses, and delivers 6 decided symbols per core
 cycle to the FEC decoder. The design is one top level (``mlsd_top``) and eight
 instances of one hardened tile (``mlsd_tile``) on ASAP7 at 1.0 GHz.
 
-This document is the contract between the RTL, the reference model and the
-testbenches. Every number that verification needs is given here once.
+This document is the contract between the RTL, the reference model, the
+testbenches and the layout. The ports and registers as the host sees them, and
+the outcome wherever requests meet, are described in *bardiglio-mlsd ports and
+registers*. The port budgets and views are in *bardiglio-mlsd integration
+notes*. Every number that verification needs is given once in these three.
+
+Areas, sizes, loads and timing margins are plan figures until the first
+synthesis and layout replace them. Those that rest on a planning estimate or on
+the typical-only SRAM views are marked as estimates.
 
 Symbols and arithmetic
 ======================
@@ -150,6 +157,148 @@ word ``i`` of the block in the slot whose window started ``i`` windows earlier.
 So word ``i`` of a block is read ``33i`` cycles after its word 0, and the bank
 read in any cycle is the frame count modulo 4.
 
+Top-level units
+===============
+
+The top level holds every memory, cuts the stream into blocks, feeds the tiles,
+traces their decisions back and runs the configuration ring. The eight tiles
+(``u_tile0`` to ``u_tile7``) run the trellis alone.
+
+===================  ==========================================================
+Unit                 Function
+===================  ==========================================================
+Port registers       register every input pin and drive every output pin
+Reset synchronizers  bring ``rst_n`` into ``clk`` and ``ring_rst_n`` into
+                     ``ring_clk``, and start the tile reset bus
+Sample writer        writes accepted words into the sample buffer and counts
+                     drops
+Tap set stage        collects tap words, commits or discards sets, and keeps
+                     each block's set and shift in the tap ring
+Scheduler            keeps the frame counter, gives arrived blocks to slots and
+                     drives the sample and tap buses
+Sample reader        reads one buffer word per cycle for the slots in their
+                     windows
+Tap reader           reads a block's tap ring entry and sends its four words to
+                     the slot's tile
+Decision capture     aligns the eight decision lanes and writes each tile's
+                     decisions into its decision memory
+Traceback            eight engines, one per decision memory
+Reorder              returns each block's decided symbols to sample order
+Output               sends 24 words of 16 bits per block on ``dec_data``
+Configuration ring   the 36-bit chain, its update register and the image
+                     crossing to ``clk``
+Status               drop and discard counts, ``image_block``, and the status
+                     crossing to ``ring_clk``
+===================  ==========================================================
+
+Sample writer
+-------------
+
+An accepted word is written to bank ``w mod 4`` unless the sample reader reads
+that bank in the same cycle. In that case the read goes first and the word
+waits one cycle in a hold register. The bank that is read advances by one in
+every cycle, so a held word always finds its bank free in the next cycle. The
+buffer's rules are in Sample buffer.
+
+Tap set stage
+-------------
+
+The stage follows the rules of Tap sets. In the cycle that block ``k`` arrives,
+the current set and the shift of the core's image are latched into a pending
+register, which is then written to entry ``k mod 64`` of the tap ring. An entry
+holds the 240 used bits of the four tap words and the 4-bit shift.
+
+Scheduler, sample reader and tap reader
+---------------------------------------
+
+The scheduler follows Block schedule. The sample reader makes at most one bank
+read per cycle and puts the word on the sample bus with the slot's tile select,
+its local slot and, for word 0, ``first``. The tap reader reads the block's
+tap ring entry once the block has a slot and sends the four tap words in cycles
+``c0 + 1`` to ``c0 + 16`` (Tile interface timing), with the shift in bits 63:60
+of tap word 0.
+
+Decision capture and traceback
+------------------------------
+
+The eight lanes are registered at tile 0's west edge, where lane ``t`` carries
+tile ``t``'s decisions after ``t + 1`` hops. Capture removes that difference
+and packs eight consecutive bytes of one lane into a 64-bit word. The eight
+bytes are two steps of each of the tile's four slots. Each decision memory
+holds two halves, so that one block of a slot is traced from one half while
+the next block of that slot is written into the other.
+
+A traceback engine starts at step 255 from the best end state that the tile
+reported with ``last`` and walks back one step per cycle to step 32, giving the
+decided symbols of steps 223 down to 32. It reads each memory word once and
+takes the word's second step of that slot from a register. A capture write has
+priority over a traceback read, and the engine stalls for that cycle.
+
+Reorder and output
+------------------
+
+The reorder keeps block ``k`` in bank ``k mod 2`` of two 128x64 memories, six
+words per block. It reverses each block into sample order and releases blocks
+strictly by block number to the output, which sends them as described in
+Traceback and output.
+
+Memories
+========
+
+================  ===================  =====  =============  ====================
+Memory            Macro                Count  Size (um)      Use
+================  ===================  =====  =============  ====================
+256x64            ``fakeram_256x64``   4      16.72 x 42.0   sample buffer banks
+64x256            ``fakeram7_64x256``  1      33.25 x 46.8   tap ring
+256x64            ``fakeram_256x64``   8      16.72 x 42.0   decision memories,
+                                                             one per tile
+128x64            ``fakeram7_128x64``  2      16.72 x 21.6   reorder banks
+================  ===================  =====  =============  ====================
+
+All 15 macros are placed in the top region, and the tile has no memory. Each has
+one port, gives read data one cycle after the address, and writes when
+``ce_in`` and ``we_in`` are both high. Every macro is instantiated through a
+wrapper (``mlsd_sram_256x64``, ``mlsd_sram_64x256``, ``mlsd_sram_128x64``).
+The simulation models are the project's own, because the kit has none for the
+two ``fakeram7`` macros, and its 256x64 model ORs a write into the old word.
+
+The kit's Liberty views of these macros are typical only (0.7 V, 25 C). Their
+clock-to-output of 218 ps and setup and hold of 50 ps are therefore estimates
+at the slow and fast corners, and so is every timing and power figure that
+rests on them.
+
+Sample buffer
+=============
+
+Accepted words go into a circular buffer of 1024 words over four 256x64 banks,
+word ``w`` in bank ``w mod 4`` at row ``(w div 4) mod 256``. A word may be
+written only while the oldest block that still needs its location has been
+fully read. A word that finds the buffer full is dropped and the drop count
+increments. Dropped words take no place in the numbering of the stream, so the
+blocks that follow are shifted. The host treats a non-zero drop count as a fault
+and resets the core. At the sustained rate of 0.75 words per cycle the buffer
+never fills.
+
+Tile
+====
+
+The tile computes one trellis step per cycle, each time for the slot at the head
+of its pipeline, so each of its four blocks advances once every four cycles. The
+recursion of a block takes four cycles and has four register stages, each
+holding a different slot's block. It runs from survivor select through the
+field sums, the shift and saturation, the squares, the branch metric and
+add-compare-select to the survivor update. The partial sum of a state (the
+carrier, ``h1 * x(s)`` and the ``SPAN`` older taps) is shared by its four
+branches, so a step needs four sums of ``SPAN + 2`` terms per component and
+sixteen final additions of ``h0 * x(a)``.
+
+Each slot keeps its active tap set, its shift and three sample words. Word ``i``
+of a block reaches the tile in cycle ``c0 + 33i`` and is first used by step
+``8i``, whose head cycle is ``c0 + 32 + j + 32i``. It is therefore present
+``32 + j - i`` cycles before its first use, which is at least one cycle (word
+31 of local slot 0). The four slots share one shadow tap set, which is enough
+because the slots of a tile start 256 cycles apart.
+
 Tile interface timing
 =====================
 
@@ -183,108 +332,6 @@ Each decision lane carries ``valid`` (a step's decisions are present),
 ``last`` (the step is step 255), ``best`` (the best end state, meaningful with
 ``last``) and ``bits`` (the decision byte). A slot that has no block gives no
 valid lane word.
-
-Top ports
-=========
-
-======================  ===  ====  ===========  ========================================
-Port                    Dir  Bits  Clock        Use
-======================  ===  ====  ===========  ========================================
-clk                     in   1                  core clock, 1.0 GHz
-rst_n                   in   1     async        core reset, active low
-smp_valid, smp_data     in   1+64  clk          one sample word in each valid cycle
-tap_valid, tap_word,    in   1+2   clk          one tap word in each valid cycle
-tap_data                in   64    clk
-dec_valid, dec_data     out  1+16  clk          eight decided symbols per valid cycle
-ring_clk                in   1                  configuration ring clock, 100 MHz
-ring_rst_n              in   1     async        ring reset, active low
-ring_in, ring_en,       in   1     ring_clk     serial data, shift enable, update strobe
-ring_upd
-ring_out                out  1     ring_clk     serial data
-scan_en                 in   1                  scan shift enable
-scan_in, scan_out       in,  20    clk or       scan chains 0 to 15 (tile t has 2t and
-                        out        ring_clk     2t+1), 16 to 18 (top core), 19 (ring)
-======================  ===  ====  ===========  ========================================
-
-Inputs are registered at the port and outputs leave from registers.
-
-Sample buffer
-=============
-
-Accepted words go into a circular buffer of 1024 words over four 256x64 banks,
-word ``w`` in bank ``w mod 4`` at row ``(w div 4) mod 256``. A word may be
-written only while the oldest block that still needs its location has been
-fully read. A word that finds the buffer full is dropped and the drop count
-increments. Dropped words take no place in the numbering of the stream, so the
-blocks that follow are shifted. The host treats a non-zero drop count as a fault
-and resets the core. At the sustained rate of 0.75 words per cycle the buffer
-never fills.
-
-Configuration ring
-==================
-
-The ring is a 36-bit shift chain on ``ring_clk``. In each ``ring_clk`` cycle with
-``ring_en`` high it shifts towards ``ring_out``: bit 35 takes ``ring_in``, bit
-``b`` takes bit ``b+1``, and ``ring_out`` is bit 0. In each cycle with
-``ring_en`` low, bits 35:4 load the ring's copy of the status and bits 3:0 hold.
-A cycle with ``ring_upd`` high and ``ring_en`` low copies bits 3:0 into the
-update register. ``ring_upd`` is ignored while ``ring_en`` is high.
-
-====  ==========  ========  ================================================
-Bits  Field       Default   Meaning
-====  ==========  ========  ================================================
-3:0   shift       0         right shift of both field components (image)
-11:4  drops       0         sample words dropped, saturating at 255 (status)
-19:12 discards    0         tap sets discarded, saturating at 255 (status)
-35:20 image_block 0         number of the first block that used the core's
-                            current image, modulo 65536 (status)
-====  ==========  ========  ================================================
-
-The image crosses to ``clk`` by a four-phase request and acknowledge with held
-data. The update register is copied into a separate crossing register only while
-the handshake is idle. An update that comes while a transfer is open is
-remembered, and the latest update register is sent when the handshake returns to
-idle, so the last update always takes effect and the core never sees a mixture.
-
-Status crosses from ``clk`` to ``ring_clk`` the same way, continuously: the core
-loads a held status register, raises its request, and loads the next snapshot
-once its acknowledge has fallen. The ring's copy is therefore at most one round
-trip old. The held status register has no reset and never changes while its
-request is high or while the core is in reset.
-
-The drop and discard counts and the image block number count from the core
-reset. After a core reset the core's image is the default and ``image_block`` is
-0. When a new image reaches the core, ``image_block`` becomes the number of the
-next block to arrive, which is the first to latch the new shift.
-
-Resets
-======
-
-Both resets are active low and asynchronous at the pins, and each enters its own
-domain through a two-flop synchronizer. Every flip-flop has a synchronous reset
-or none. The synchronized reset is ORed into the enable of every clock gate.
-
-============  =================================================  ===========================================
-Reset         Minimum low time                                   Effect
-============  =================================================  ===========================================
-rst_n         64 ``clk`` cycles and 6 ``ring_clk`` cycles         the whole core domain and every tile; the
-                                                                 image returns to its default; the ring and
-                                                                 its copies of image and status are kept
-ring_rst_n    6 ``ring_clk`` cycles and 4 ``clk`` cycles           the ring chain, update and crossing
-                                                                 registers return to defaults; the core's
-                                                                 image and the traffic are kept
-============  =================================================  ===========================================
-
-The core reset must clear the reset synchronizer, the nine reset hops to tile 7,
-the four-stage recursion and both handshakes: the ring takes up to three
-``ring_clk`` cycles to see a request fall and the core up to three ``clk`` cycles
-to see the acknowledge fall, so six ``ring_clk`` cycles leave a full margin.
-A requester leaves reset only when its synchronized acknowledge is low.
-
-The first sample or tap word accepted after ``rst_n`` rises is the one present at
-the third rising ``clk`` edge after the rise. The ring shifts from the third
-rising ``ring_clk`` edge after ``ring_rst_n`` rises. ``dec_valid`` is low
-throughout the core reset and until the first block has been traced back.
 
 Tile ports
 ==========
@@ -320,3 +367,394 @@ e_dec_*             in         east   the same lanes from the next tile
 
 The tile's own reset is ``w_rst_n`` after its hop register, so tile ``t`` leaves
 reset ``t+1`` cycles after the top's synchronized reset reaches the bus.
+
+Top ports
+=========
+
+======================  ===  ====  ===========  ========================================
+Port                    Dir  Bits  Clock        Use
+======================  ===  ====  ===========  ========================================
+clk                     in   1                  core clock, 1.0 GHz
+rst_n                   in   1     async        core reset, active low
+smp_valid, smp_data     in   1+64  clk          one sample word in each valid cycle
+tap_valid, tap_word,    in   1+2   clk          one tap word in each valid cycle
+tap_data                in   64    clk
+dec_valid, dec_data     out  1+16  clk          eight decided symbols per valid cycle
+ring_clk                in   1                  configuration ring clock, 100 MHz
+ring_rst_n              in   1     async        ring reset, active low
+ring_in, ring_en,       in   1     ring_clk     serial data, shift enable, update strobe
+ring_upd
+ring_out                out  1     ring_clk     serial data
+scan_en                 in   1                  scan shift enable
+scan_in, scan_out       in,  20    clk or       scan chains 0 to 15 (tile t has 2t and
+                        out        ring_clk     2t+1), 16 to 18 (top core), 19 (ring)
+======================  ===  ====  ===========  ========================================
+
+Inputs are registered at the port and outputs leave from registers.
+
+Configuration ring
+==================
+
+The ring is a 36-bit shift chain on ``ring_clk``. In each ``ring_clk`` cycle with
+``ring_en`` high it shifts towards ``ring_out``: bit 35 takes ``ring_in``, bit
+``b`` takes bit ``b+1``, and ``ring_out`` is bit 0. In each cycle with
+``ring_en`` low, bits 35:4 load the ring's copy of the status and bits 3:0 hold.
+A cycle with ``ring_upd`` high and ``ring_en`` low copies bits 3:0 into the
+update register. ``ring_upd`` is ignored while ``ring_en`` is high.
+
+=====  ===========  =======  ================================================
+Bits   Field        Default  Meaning
+=====  ===========  =======  ================================================
+3:0    shift        0        right shift of both field components (image)
+11:4   drops        0        sample words dropped, saturating at 255 (status)
+19:12  discards     0        tap sets discarded, saturating at 255 (status)
+35:20  image_block  0        number of the first block that used the core's
+                             current image, modulo 65536 (status)
+=====  ===========  =======  ================================================
+
+The image crosses to ``clk`` by a four-phase request and acknowledge with held
+data. The update register is copied into a separate crossing register only while
+the handshake is idle. An update that comes while a transfer is open is
+remembered, and the latest update register is sent when the handshake returns to
+idle, so the last update always takes effect and the core never sees a mixture.
+
+Status crosses from ``clk`` to ``ring_clk`` the same way, continuously: the core
+loads a held status register, raises its request, and loads the next snapshot
+once its acknowledge has fallen. The ring's copy is therefore at most one round
+trip old. The held status register has no reset and never changes while its
+request is high or while the core is in reset.
+
+The drop and discard counts and the image block number count from the core
+reset. After a core reset the core's image is the default and ``image_block`` is
+0. When a new image reaches the core, ``image_block`` becomes the number of the
+next block to arrive, which is the first to latch the new shift.
+
+While the core is in reset it takes no image and holds its acknowledge low. A
+request that is high when the core leaves reset is taken as a new image. An
+update issued while ``rst_n`` is low therefore takes effect after the core
+reset. An image that reached the core before the reset is replaced by the
+default, and an update whose transfer is still open when ``rst_n`` falls may
+or may not take effect. The host repeats after a core reset any update that it
+needs.
+
+A change of the core's status, and the end of either reset, is visible in the
+ring's copy within 16 ``ring_clk`` cycles. One round trip of the status
+handshake takes three ``ring_clk`` cycles for each edge of the request to be
+seen and three ``clk`` cycles for each edge of the acknowledge, about seven
+``ring_clk`` cycles in all. A change therefore waits at most one round trip for
+the next snapshot and three more ``ring_clk`` cycles for its transfer. During a
+core reset the copy keeps the last snapshot taken before it. Within 16
+``ring_clk`` cycles after ``ring_rst_n`` rises the copy may read as the defaults
+or as an older snapshot. Each load of bits 35:4 gives the fields of a single
+snapshot.
+
+Resets
+======
+
+Both resets are active low and asynchronous at the pins, and each enters its own
+domain through a two-flop synchronizer. Every flip-flop has a synchronous reset
+or none. The synchronized reset is ORed into the enable of every clock gate.
+
+============  ===========================================  ===========================================
+Reset         Minimum low time                             Effect
+============  ===========================================  ===========================================
+rst_n         64 ``clk`` cycles and 6 ``ring_clk`` cycles  the whole core domain and every tile; the
+                                                           image returns to its default; the ring and
+                                                           its copies of image and status are kept
+ring_rst_n    6 ``ring_clk`` cycles and 4 ``clk`` cycles   the ring chain, update and crossing
+                                                           registers return to defaults; the core's
+                                                           image and the traffic are kept
+============  ===========================================  ===========================================
+
+The core reset must clear the reset synchronizer, the nine reset hops to tile 7,
+the four-stage recursion and both handshakes: the ring takes up to three
+``ring_clk`` cycles to see a request fall and the core up to three ``clk`` cycles
+to see the acknowledge fall, so six ``ring_clk`` cycles leave a full margin.
+A requester leaves reset only when its synchronized acknowledge is low.
+
+Both clocks must run throughout either reset, because every register resets
+synchronously and both handshakes must close. The minimum lengths are derived
+in Sizes and margins. The first transfer that each port accepts after a reset is
+given in *bardiglio-mlsd ports and registers*, section After reset.
+
+Clocks and modes
+================
+
+============  ========  =========  ============================================
+Clock         func      shift      Use
+============  ========  =========  ============================================
+``clk``       1.0 GHz   100 MHz    core of the top level and every tile
+``ring_clk``  100 MHz   100 MHz    configuration ring and scan chain 19
+============  ========  =========  ============================================
+
+In the ``func`` mode ``scan_en`` is low, both clocks run at speed, and
+``ring_clk`` is asynchronous to ``clk``. In the ``shift`` mode ``scan_en`` is
+high and both clocks run at 100 MHz. The only paths between the two clocks are
+the image and status handshakes, which cross through two-flop synchronizers
+with held data.
+
+Setup is met at the slow corner (SS, 0.63 V, 100 C), and hold at the slow and
+fast corners. Every clock has 30 ps of setup and 8 ps of hold uncertainty, and
+cells and wires carry 5% OCV. SLVT cells are at most 25% of the cells of each
+level. Every timing exception has a written reason in the constraints. The
+port budgets are given in *bardiglio-mlsd integration notes*, section Port
+budgets.
+
+Clock tree
+==========
+
+``clk`` enters at the middle of the north edge, so that the top region's tree
+and tile 7, the farthest loads on either side, are about equally far from the
+pin. A trunk runs from the pin along the corridor above the tile row, and
+balanced binary branches lead from it to the clock pin of every tile and to the
+root of the top region's tree. A tile's registers are clocked its own insertion
+delay after its clock pin. The top region's branch is lengthened by that delay,
+less the insertion of the top region's own tree, so that the top's registers
+are clocked with the tiles' registers.
+
+====================================================  ========
+Skew target                                           Limit
+====================================================  ========
+any two registers of the block, top and tiles         100 ps
+clock pins of neighbouring tiles                      20 ps
+tile 0's clock pin and the top's hop register column  20 ps
+====================================================  ========
+
+The SRAM clock pins are left out of the balanced tree. Once the tree is built,
+each is hung on the branch of the registers that write that macro, so that the
+macro is clocked a fixed delay before them. The delay is set so that their
+clock-to-output covers the macro's 50 ps input hold at the fast corner. Without
+the offset, about 1,300 SRAM input pins would need several hold buffers each.
+The write paths lose the same delay and the read paths gain it.
+
+Every hop between tiles, and between the top and tile 0, is one register to one
+register across a channel. Setup on a hop has several hundred picoseconds to
+spare, while hold depends on the skew between neighbours. Data moves east on
+three buses and west on one, so either neighbour can be the later one, and the
+hold margin is placed at the tile's inputs (Tile input hold).
+
+Floorplan
+=========
+
+The block is a strip of about 9:1 between the equalizer on its south edge and
+the FEC decoder on its north edge. Its outline is estimated at 866 x 98 um
+(about 84,900 um²) and is fixed at RTL freeze from the first placed
+utilization. The top region is at the west end, and the eight tiles stand east
+of it in one unmirrored row, tile 0 nearest the top region. All x positions
+below are estimates.
+
+============  ======================  ============  ===============================
+Region        x (um)                  Size (um)     Content
+============  ======================  ============  ===============================
+top region    0 to 265                265 x 98      all 15 SRAMs and the top's
+                                                    logic, 52% starting utilization
+channel       5.4 wide, west of       5.4 x 92.6    hop wires only, filled
+              every tile
+tile ``t``    270.4 + 74.4t to        69 x 92.6     28,000 cells at 58% starting
+              339.4 + 74.4t                         utilization
+corridor      265 to 865.6,           600.6 x 5.4   clock trunk and branches,
+              above the tile row                    ``scan_en`` and tile scan wiring
+east margin   860.2 to 865.6          5.4 x 92.6    tie cells for tile 7's
+                                                    ``e_dec_*`` inputs
+============  ======================  ============  ===============================
+
+In the top region the SRAMs stand in two rows along the north and south edges.
+They are placed in pairs whose pin edges face a shared pin channel at least
+10 um wide, which is kept free of cells. The tap ring and the sample banks are
+at the west end of the south row, near ``smp_*`` and ``tap_*``, and the reorder
+banks at the west end of the north row, near ``dec_*``. The decision memories
+stand east of these, four in each row, so that no part of the region carries a
+cluster of SRAM current. The logic takes the middle band and the free ends of
+the rows. The bus launch and capture registers stand in a column beside tile 0's
+west edge, and the ring and scan logic at the west edge. Macros are in R0 or MY
+only, and the top's utilization is measured over the top region alone.
+
+Every inter-tile net crosses its channel as a straight, unbuffered wire shorter
+than 15 um, because each ``w_*`` pin faces its ``e_*`` twin at the same height
+across the channel.
+
+========================  =====  ================================================
+Pins                      Edge   Position
+========================  =====  ================================================
+``smp_*``, ``tap_*``      south  within the top region's span
+``dec_*``                 north  within the top region's span
+``clk``                   north  middle of the strip
+``rst_n``, ``ring_*``,    west
+``scan_*``
+tile ``w_*``              west   each at the height of its ``e_*`` twin
+tile ``e_*``              east   each at the height of its ``w_*`` twin
+tile ``clk``, ``scan_*``  north  facing the corridor
+========================  =====  ================================================
+
+=============  ===============  ==============  ===============
+Level          Signal layers    Supply grid     Supply pins
+=============  ===============  ==============  ===============
+``mlsd_tile``  M1 to M6         M1, M2, M5, M6  M6
+``mlsd_top``   M1 to M7         M7, M8, M9      M9 straps
+=============  ===============  ==============  ===============
+
+Power
+=====
+
+Each tile is fed over its own M6 supply pins, on which the top's M7 straps land.
+The top's grid runs on M7, M8 and M9, its M7 straps also reach the SRAMs' M4
+supply pins, and its supply pins are M9 straps that the chip feeds at bump
+sites.
+
+The static drop limit of 3% per rail is shared between the levels, because
+their drops add. The top takes 2.5%, since the SRAM current and the length of
+the strip are there, and the tile takes 0.5%. The decision memories are split
+between the two SRAM rows so that no 2 x 4 cluster of them draws 40 mW in one
+place.
+
+================  =====  ============  ==============
+Macro             Count  Load (each)   Load (all)
+================  =====  ============  ==============
+256x64            12     5 mW          60 mW
+64x256            1      4 mW          4 mW
+128x64            2      3 mW          6 mW
+================  =====  ============  ==============
+
+The top's drop analysis feeds each rail at the bump sites on its M9 straps. It
+carries the SRAM loads above and, as a load on each tile's supply pins, that
+tile's own measured workload power from the top's workload run. A tile without
+a measured power fails the analysis, and its load is never taken as zero. The
+tile's own analysis is fed over its M6 pins.
+
+Test
+====
+
+Scan is full, and the chains are kept apart by clock domain. Each tile has two
+chains, the top's core logic three and the ring one, numbered as in Top ports.
+Each of the top's core chains is about as long as a tile chain, so that all
+chains shift in about the same time. No chain ends on the first
+stage of a synchronizer. The kit's scan flops have no asynchronous reset, and
+this is why every register resets synchronously.
+
+Clock gates are the kit's ICG cells behind the wrapper ``mlsd_clock_gate``, with
+SE on ``scan_en``, so that gated registers shift. Their enables also take the
+synchronized reset (Resets). The RTL declares the scan ports and ties
+``scan_out`` low, and the chains are stitched in the layout.
+
+Sizes and margins
+=================
+
+Throughput
+----------
+
+A tile finishes one block every 256 cycles, since each of its four slots keeps
+a block for 1024 cycles. The eight tiles therefore decide
+8 x 192 / 256 = 6 symbols per cycle. The matching input is 6 samples, or 0.75
+words, per cycle, that is 24 new words per block every 32 cycles, and the 32
+slots take one block every 32 cycles. The rate does not depend on ``SPAN``.
+
+Decision memory port load
+-------------------------
+
+A tile puts one decision byte per cycle on its lane, so capture writes one word
+every 8 cycles, 32 words in 256 cycles. The traceback of a block covers steps
+255 down to 32, 224 steps in 112 words, and a tile finishes one block per 256
+cycles. A port therefore carries 112 reads and 32 writes in 256 cycles, 144 of
+256. An engine needs 224 cycles per block and stalls only when a write meets
+one of its reads, at most 32 times in 256 cycles. It finishes a block within
+256 cycles, so its backlog cannot grow. A half of 128 words holds 1024 cycles
+of a lane, one block of each slot.
+
+Sample buffer capacity
+----------------------
+
+The buffer holds 1024 words, the words of 42 blocks (42 x 24 + 8 = 1016), so
+up to 42 blocks can be in flight before a word is dropped. At the sustained rate
+at most 34 blocks need the buffer at once: 32 in slots, one that has arrived and
+waits for its window, and one being written. They take 34 x 24 + 8 = 824 words.
+The other 200 words, about 8 blocks, absorb bursts on the sample port. A block
+keeps all its words for its whole period in a slot, because its word 31 is read
+1023 cycles after its word 0.
+
+Tap ring depth
+--------------
+
+The tap ring has 64 entries, more than the 42 blocks that can be in flight. An
+entry is therefore never rewritten before its block has read it.
+
+Path metric range
+-----------------
+
+The largest branch metric is 512, since ``q`` is at most
+2 x 256 x 256 / 256 = 512 and ``y`` is at least 0. A new path metric is the
+smallest candidate of its state, so after a step every metric lies between the
+smallest old metric and that plus 512. The spread of the four metrics is thus at
+most 512, and the spread of the candidates at most 1024. The comparison by bit
+11 is correct while the true difference is below 2048, so 12 bits are enough.
+With 11 bits it would fail at a spread of 1024.
+
+Field sum range
+---------------
+
+A term ``h(i) * x`` is at most 3 x 512 = 1536 in magnitude and the carrier at
+most 512. With ``SPAN = 9`` there are eleven tap terms, so a field component
+lies between -17,408 and +17,407. That needs 16 bits signed, and the 17 bits of
+Symbols and arithmetic hold it with one to spare.
+
+Outline
+-------
+
+The strip's length is the sum of its regions:
+265 + 5.4 + 8 x 69 + 7 x 5.4 + 5.4 = 865.6 um, about 866 um. Its height is the
+tile's 92.6 um and the 5.4 um corridor, 98 um. The ratio is 8.8 to 1.
+
+Tile area
+---------
+
+28,000 cells at about 0.132 um² each (estimate) take 3,700 um², which is
+6,380 um² at 58% utilization. With the height of 92.6 um that the strip leaves
+under the corridor, the tile is 69 um wide.
+
+Top region area
+---------------
+
+The SRAMs cover 10,705 um² (twelve of 702.2, one of 1,556.1 and two of
+361.2 um²), and the top's 16,000 cells about 2,100 um² (estimate). In 265 x
+98 um = 25,970 um² they fill 49%, near the 52% starting target. The south row
+needs 33.25 + 8 x 16.72 = 167.0 um of macros and five pin channels, about
+217 um, and the north row 6 x 16.72 = 100.3 um and three channels, about 130 um.
+Where decision memories face each other the middle band is 98 - 2 x 42 = 14 um
+high.
+
+Tile input hold
+---------------
+
+=======================================================  =======
+Term                                                     Margin
+=======================================================  =======
+clock pin skew between neighbouring tiles                20 ps
+hold uncertainty                                         8 ps
+OCV on the top tree below its first split (estimate)     25 ps
+flat against block timing (estimate)                     6 ps
+total                                                    59 ps
+=======================================================  =======
+
+The tile's input hold budget is therefore about 60 ps. The OCV term is the 10% between the
+early and late derates over about 250 ps of tree below the first split
+(estimate), which the neighbours on either side of that split do not share. The
+flat term allows for hold inside a tile reading worse in flat timing than in the
+tile alone. The tile's timing views are written one corner per session from
+constraints without a driving cell, since a driving cell adds about 25 ps to
+every arc and hides hold at the top.
+
+Reset lengths
+-------------
+
+=============================  ==============================================  ======  =======
+Reset, counted in              Must clear (cycles)                             Needs   Minimum
+=============================  ==============================================  ======  =======
+``rst_n``, ``clk``             synchronizer (2), hops to tile 7 (9),           18      64
+                               recursion (4), acknowledge seen low (3)
+``rst_n``, ``ring_clk``        request fall seen by the ring (3), then         3.3     6
+                               acknowledge fall seen by the core (3 ``clk``)
+``ring_rst_n``, ``ring_clk``   synchronizer (2), acknowledge fall seen (3)     5       6
+``ring_rst_n``, ``clk``        request fall seen (3), acknowledge lowered (1)  4       4
+=============================  ==============================================  ======  =======
+
+A low time must meet both rows of its reset. The ``clk`` part of ``rst_n`` is
+more than three times what it must clear.
