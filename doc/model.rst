@@ -3,8 +3,9 @@ Reference model
 ===============
 
 The reference model (``model/mlsd_model.py``) computes the decisions of the
-detector bit for bit from the port traffic, as the specification defines them.
-It is plain Python 3.11 without other packages. It frames the accepted sample
+detector bit for bit from the port traffic, as the sections Tap sets,
+Detection and Traceback and output of *bardiglio-mlsd detector specification*
+define them. It is plain Python 3.11 without other packages. It frames the accepted sample
 words into blocks, applies the tap commit rule, latches the current set and
 shift for each block in its arrival cycle, runs the trellis of every block from
 the step-0 state, picks the best end state, traces back and packs the decided
