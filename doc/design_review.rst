@@ -1,0 +1,175 @@
+============================
+bardiglio-mlsd design review
+============================
+
+The plan was reviewed against the requirements before design work started, by
+working concrete cases through it: areas and pin counts against the floorplan,
+timing budgets across boundaries and corners, the clock and power plans, and
+the design's own hazards. Every fault that could be shown with a failing case is
+listed below, with the fix taken into the plan and the run that covers it. Rows
+R1 to R11 come from the first review. Rows S1 to S4 come from a second review of
+the fixed plan, and their fixes are rules of *bardiglio-mlsd detector
+specification* in the section named.
+
+Bench runs are named as ``mlsd_top bench, run test=NAME``. A covering run marked
+planned does not exist yet, and one marked in the bench exists but is not
+claimed to pass here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 27 23 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - R1
+     - The four slots of a tile all started 31 + R cycles after windows at
+       multiples of 4, so they shared one pipeline phase. At step 64 slot 1
+       found the head stage held by slot 0, and word 31 reached the tile with
+       no margin.
+     - serious
+     - Local slot ``j`` starts 32 + R + ``j`` cycles after its window, so the
+       four slots step in four phases. Each slot keeps three sample words.
+     - ``mlsd_top`` bench, run test=directed (all 32 slots busy at the full
+       rate, with an assertion that each sample word is at the tile a cycle
+       before its first use), and the ``mlsd_tile`` bench
+     - planned
+   * - R2
+     - A decision memory port carried 32 writes and 224 traceback reads in 256
+       cycles. One stall per block left traceback further behind with every
+       block, until it read decisions that had been overwritten.
+     - serious
+     - A memory word holds two steps of each slot and is read once, so the
+       port is busy at most 144 of 256 cycles.
+     - run test=workload (at least 64 blocks at 6 symbols per cycle, with a
+       check that no engine's backlog grows)
+     - planned
+   * - R3
+     - A core reset alone during a status handshake left a stale acknowledge
+       high. The next transfer then completed at once, and the ring kept an
+       old drop count. After a ring reset alone, status was never sent again.
+     - serious
+     - Requesters leave reset only with their synchronized acknowledge low,
+       synchronizer flops have no reset, and status crosses continuously. A
+       core reset returns the core's image to its default and a ring reset
+       leaves it.
+     - runs test=reset_core, test=reset_ring and test=ring_cycles (each reset
+       in every cycle of both handshakes, checking the ring's status copy and
+       the core's image)
+     - planned
+   * - R4
+     - A block's last word could wait a cycle in the write hold register, so a
+       tap set committed in the same port cycle reached that block or not
+       depending on the bank phase. No model could predict which.
+     - serious
+     - A block arrives in the port cycle that accepts its last word. Its set
+       and shift are latched then, and a commit in that cycle applies to the
+       next block.
+     - run test=directed (a commit in the cycle of a block's last word, in
+       each of the four bank phases), run test=taps_change
+     - planned
+   * - R5
+     - A synchronous reset did not reach registers behind a clock gate whose
+       enable was low, so a packing counter left reset with its old value, or
+       with X after power-up.
+     - serious
+     - The synchronized reset is ORed into the enable of every clock gate.
+     - run test=reset_core (a core reset in mid-traffic, then a match with the
+       model), and the four-state simulation after reset with no unknown
+       control output
+     - planned
+   * - R6
+     - With 2% of the drop at the top, a 2 x 4 cluster of decision memories
+       drawing 40 mW could not stay within limit, while the tile needed far
+       less than 1%.
+     - serious
+     - The shares are 2.5% at the top and 0.5% in the tile. The decision
+       memories are split between the north and south rows.
+     - the ir check of both levels, with the top fed at bump sites (layout)
+     - planned
+   * - R7
+     - The tile's input hold budget left out the OCV on the top tree below its
+       first split (about 25 ps) and the loss of flat against block timing
+       (about 6 ps). Flat hold between tiles 3 and 4 would have failed by up
+       to 55 ps.
+     - serious
+     - A tile input hold budget of about 60 ps. Views written without a
+       driving cell, one corner per session. Tile 0 and the top's hop column
+       held to the same 20 ps as neighbouring tiles. The clock pin moved to
+       the middle of the strip.
+     - flat timing through all eight tiles at the slow and fast corners
+     - planned
+   * - R8
+     - The outline did not add up. 251 + 8 x 69 + 8 x 5.4 is 846 um, not the
+       884 um stated, and tile 7's tied inputs had no room.
+     - minor
+     - An outline of 866 x 98 um with a 265 um top region and a 5.4 um east
+       margin for the tie cells.
+     - the floorplan check in CI
+     - planned
+   * - R9
+     - About 1,300 SRAM input pins with 50 ps of hold could take thousands of
+       hold buffers, for which neither the top's area nor its pin channels
+       had room.
+     - minor
+     - SRAM clock pins are hung on the register tree at a fixed offset from
+       the registers that write them. Pin channels are at least 10 um wide.
+     - the top's placement and clock tree run, with the count of hold buffers
+       in its run record
+     - planned
+   * - R10
+     - A shift update during traffic reached block ``k`` or ``k + 1``
+       depending on synchronizer timing, which the bench cannot predict.
+     - minor
+     - Status reports ``image_block``, the first block that used the current
+       image.
+     - run test=shift_update (an update in mid-traffic, with the model
+       aligned by ``image_block``)
+     - planned
+   * - R11
+     - Tap words 0, 1, 3 and then 2 committed a set mixed from two writes.
+     - minor
+     - A presence mask. Word 3 commits only a complete set, and otherwise the
+       set is discarded and counted.
+     - run test=directed (a short set and an out-of-order set), run
+       test=taps_change
+     - planned
+   * - S1
+     - The top's drop analysis had no current for the eight tiles, so it could
+       pass with most of the block's load missing.
+     - serious
+     - Each tile's own measured workload power is a load on its supply pins,
+       and a tile without a power figure fails the analysis (Power).
+     - the top's ir check with each tile's power as a load (layout, not run
+       yet)
+     - planned
+   * - S2
+     - The trellis state at the start of a block was undefined, so a slot
+       could carry metrics and survivors over from its previous block.
+     - serious
+     - At step 0 every path metric is 0 and every older decision is symbol 0
+       (Detection).
+     - run test=noisy in the ``mlsd_top`` and the ``mlsd_tile`` bench
+     - planned
+   * - S3
+     - A second ring update during an open transfer was lost, or changed the
+       crossing register under the core and gave it a mixed image.
+     - serious
+     - The crossing register is loaded only while the handshake is idle. An
+       update during a transfer is remembered and the latest is sent once the
+       handshake is idle. An update during a core reset takes effect after it
+       (Configuration ring).
+     - run test=ring_update
+     - planned
+   * - S4
+     - No minimum reset length was given, and a short core reset left the
+       status crossing broken.
+     - serious
+     - Minimum low times for both resets, derived from what each must clear,
+       and a held status register that does not change while its request is
+       high or the core is in reset (Resets, Configuration ring).
+     - runs test=reset_min and test=ring_cycles
+     - planned
