@@ -160,14 +160,14 @@ read in any cycle is the frame count modulo 4.
 Top-level units
 ===============
 
-The top level holds every memory, cuts the stream into blocks, feeds the tiles,
-traces their decisions back and runs the configuration ring. The eight tiles
-(``u_tile0`` to ``u_tile7``) run the trellis alone.
+The top level holds all the memories, cuts the stream into blocks, feeds the
+tiles, traces their decisions back and runs the configuration ring. The eight
+tiles (``u_tile0`` to ``u_tile7``) run the trellis alone.
 
 ===================  ==========================================================
 Unit                 Function
 ===================  ==========================================================
-Port registers       register every input pin and drive every output pin
+Port registers       register the input pins and drive the output pins
 Reset synchronizers  bring ``rst_n`` into ``clk`` and ``ring_rst_n`` into
                      ``ring_clk``, and start the tile reset bus
 Sample writer        writes accepted words into the sample buffer and counts
@@ -257,15 +257,15 @@ Memory            Macro                Count  Size (um)      Use
 
 All 15 macros are placed in the top region, and the tile has no memory. Each has
 one port, gives read data one cycle after the address, and writes when
-``ce_in`` and ``we_in`` are both high. Every macro is instantiated through a
-wrapper (``mlsd_sram_256x64``, ``mlsd_sram_64x256``, ``mlsd_sram_128x64``).
+``ce_in`` and ``we_in`` are both high. The macros are instantiated through
+wrappers (``mlsd_sram_256x64``, ``mlsd_sram_64x256``, ``mlsd_sram_128x64``).
 The simulation models are the project's own, because the kit has none for the
 two ``fakeram7`` macros, and its 256x64 model ORs a write into the old word.
 
 The kit's Liberty views of these macros are typical only (0.7 V, 25 C). Their
 clock-to-output of 218 ps and setup and hold of 50 ps are therefore estimates
-at the slow and fast corners, and so is every timing and power figure that
-rests on them.
+at the slow and fast corners, and so are the timing and power figures that
+rest on them.
 
 Sample buffer
 =============
@@ -494,9 +494,9 @@ the image and status handshakes, which cross through two-flop synchronizers
 with held data.
 
 Setup is met at the slow corner (SS, 0.63 V, 100 C), and hold at the slow and
-fast corners. Every clock has 30 ps of setup and 8 ps of hold uncertainty, and
+fast corners. Both clocks have 30 ps of setup and 8 ps of hold uncertainty, and
 cells and wires carry 5% OCV. SLVT cells are at most 25% of the cells of each
-level. Every timing exception has a written reason in the constraints. The
+level. Timing exceptions carry a written reason in the constraints. The
 port budgets are given in *bardiglio-mlsd integration notes*, section Port
 budgets.
 
@@ -506,11 +506,11 @@ Clock tree
 ``clk`` enters at the middle of the north edge, so that the top region's tree
 and tile 7, the farthest loads on either side, are about equally far from the
 pin. A trunk runs from the pin along the corridor above the tile row, and
-balanced binary branches lead from it to the clock pin of every tile and to the
-root of the top region's tree. A tile's registers are clocked its own insertion
-delay after its clock pin. The top region's branch is lengthened by that delay,
-less the insertion of the top region's own tree, so that the top's registers
-are clocked with the tiles' registers.
+balanced binary branches lead from it to each tile's clock pin and to the root
+of the top region's tree. A tile's registers are clocked its insertion delay
+after its clock pin. The top region's branch is lengthened by that delay, less
+the insertion of the top region's tree, so that the top's registers are clocked
+with the tiles' registers.
 
 ====================================================  ========
 Skew target                                           Limit
@@ -527,7 +527,7 @@ clock-to-output covers the macro's 50 ps input hold at the fast corner. Without
 the offset, about 1,300 SRAM input pins would need several hold buffers each.
 The write paths lose the same delay and the read paths gain it.
 
-Every hop between tiles, and between the top and tile 0, is one register to one
+Each hop between tiles, and between the top and tile 0, is one register to one
 register across a channel. Setup on a hop has several hundred picoseconds to
 spare, while hold depends on the skew between neighbours. Data moves east on
 three buses and west on one, so either neighbour can be the later one, and the
@@ -549,7 +549,7 @@ Region        x (um)                  Size (um)     Content
 top region    0 to 265                265 x 98      all 15 SRAMs and the top's
                                                     logic, 52% starting utilization
 channel       5.4 wide, west of       5.4 x 92.6    hop wires only, filled
-              every tile
+              each tile
 tile ``t``    270.4 + 74.4t to        69 x 92.6     28,000 cells at 58% starting
               339.4 + 74.4t                         utilization
 corridor      265 to 865.6,           600.6 x 5.4   clock trunk and branches,
@@ -596,7 +596,7 @@ Level          Signal layers    Supply grid     Supply pins
 Power
 =====
 
-Each tile is fed over its own M6 supply pins, on which the top's M7 straps land.
+Each tile is fed over its M6 supply pins, on which the top's M7 straps land.
 The top's grid runs on M7, M8 and M9, its M7 straps also reach the SRAMs' M4
 supply pins, and its supply pins are M9 straps that the chip feeds at bump
 sites.
@@ -618,8 +618,8 @@ Macro             Count  Load (each)   Load (all)
 The top's drop analysis feeds each rail at the bump sites on its M9 straps. It
 carries the SRAM loads above and, as a load on each tile's supply pins, that
 tile's own measured workload power from the top's workload run. A tile without
-a measured power fails the analysis, and its load is never taken as zero. The
-tile's own analysis is fed over its M6 pins.
+a measured power fails the analysis, and its load is not taken as zero. The
+tile's analysis is fed over its M6 pins.
 
 Test
 ====
@@ -675,14 +675,14 @@ Tap ring depth
 --------------
 
 The tap ring has 64 entries, more than the 42 blocks that can be in flight. An
-entry is therefore never rewritten before its block has read it.
+entry is therefore not rewritten before its block has read it.
 
 Path metric range
 -----------------
 
 The largest branch metric is 512, since ``q`` is at most
 2 x 256 x 256 / 256 = 512 and ``y`` is at least 0. A new path metric is the
-smallest candidate of its state, so after a step every metric lies between the
+smallest candidate of its state, so after a step the metrics lie between the
 smallest old metric and that plus 512. The spread of the four metrics is thus at
 most 512, and the spread of the candidates at most 1024. The comparison by bit
 11 is correct while the true difference is below 2048, so 12 bits are enough.
@@ -734,13 +734,13 @@ flat against block timing (estimate)                     6 ps
 total                                                    59 ps
 =======================================================  =======
 
-The tile's input hold budget is therefore about 60 ps. The OCV term is the 10% between the
-early and late derates over about 250 ps of tree below the first split
-(estimate), which the neighbours on either side of that split do not share. The
-flat term allows for hold inside a tile reading worse in flat timing than in the
-tile alone. The tile's timing views are written one corner per session from
-constraints without a driving cell, since a driving cell adds about 25 ps to
-every arc and hides hold at the top.
+The tile's input hold budget is therefore about 60 ps. The OCV term is the 10%
+between the early and late derates over about 250 ps of tree below the first
+split (estimate), which the neighbours on either side of that split do not
+share. The flat term allows for hold inside a tile reading worse in flat timing
+than in the tile alone. The tile's timing views are written one corner per
+session from constraints without a driving cell, since a driving cell adds about
+25 ps to every arc and hides hold at the top.
 
 Reset lengths
 -------------
