@@ -5,8 +5,8 @@ bardiglio-mlsd ports and registers
 The host sees two groups of ports. The sample, tap and decision ports run on
 ``clk`` and carry one transfer per cycle without back-pressure. The
 configuration ring runs on ``ring_clk`` and gives access to the shift amount
-and the status. Every input is taken by a register at the rising edge of its
-clock, and every output is driven by a register and changes only after a rising
+and the status. Inputs are taken by registers at the rising edge of their
+clock, and outputs are driven by registers and change only after a rising
 edge. Port names and widths are given in *bardiglio-mlsd detector
 specification*, section Top ports. Sections named below without a document
 title are sections of that specification.
@@ -137,10 +137,10 @@ block are visible at the ports only where the table says so.
    * - Traceback writes and output read on one reorder bank
      - The order is free. A block is read only after its six words are
        written, and its place is written again only after it has been read,
-       so the order moves ``dec_valid`` and never changes ``dec_data``.
+       so the order moves ``dec_valid`` and does not change ``dec_data``.
    * - Tap ring write of block ``k`` and tap ring read
      - The order is free, provided that entry ``k mod 64`` is written before
-       block ``k`` reads it. With 64 entries an entry is never rewritten while
+       block ``k`` reads it. With 64 entries an entry is not rewritten while
        its block can still read it.
    * - Tap set committed in the cycle that block ``k`` arrives
      - The set applies to block ``k + 1`` and later. Block ``k`` uses the set
@@ -151,12 +151,12 @@ block are visible at the ports only where the table says so.
      - The set is discarded, ``discards`` goes up by one, and the current set
        stays (Tap sets).
    * - Ring update against traffic
-     - The image lands between two blocks. Every block uses one shift, and
+     - The image lands between two blocks. Each block uses one shift, and
        ``image_block`` names the first block that used the new image. Which
        block that is depends on the synchronizers and is not predictable from
        the ports.
    * - Two or more ring updates during one open transfer
-     - The last one takes effect. The ones between may never reach the core,
+     - The last one takes effect. The ones between may not reach the core,
        and the core never sees a mixture (Configuration ring).
    * - ``ring_upd`` with ``ring_en`` high
      - Ignored.
