@@ -41,13 +41,13 @@ abstract of 69 x 92.6 um (estimate). They stand in one row in R0, tile 0 next
 to the top region and tile 7 at the east end. None is mirrored, because the
 sample, tap and decision buses pass through each tile on west and east pins at
 matched heights, and a mirrored copy would turn them around. The chip sees the
-tiles only inside ``mlsd_top``. The tile's own views are delivered as well, for
+tiles only inside ``mlsd_top``. The tile's views are delivered as well, for
 flat timing through the block.
 
 Clock
 =====
 
-``clk`` enters at the middle of the north edge and drives the block's own tree,
+``clk`` enters at the middle of the north edge and drives the block's tree,
 which balances the eight tiles and the top region to within 100 ps. The chip
 delivers ``clk`` to that pin. The block's clock latency is given by its Liberty
 view and is an estimate until the block is routed. ``ring_clk`` enters on the
@@ -70,7 +70,7 @@ A budget is counted from the mean arrival of the clock at the block's
 registers. An input budget is the time after the edge by which the chip's
 driver outside the block has settled, and an output budget is the time before
 the next edge that the chip's receiver needs. Holds are counted from the same
-edge with a minimum delay of 0. Every port is timed with a
+edge with a minimum delay of 0. All ports are timed with a
 ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load.
 
 =====================================  ============  ============  ===========
@@ -143,9 +143,10 @@ SPEF           the parasitics of ``mlsd_top``, one file per corner
 SDC            the constraints of ``mlsd_top`` for ``func`` and for ``shift``
 =============  ==================================================================
 
-The tile's LEF, Liberty, netlist and SPEF are delivered in the same form, so
-that the chip can time the block flat. The Liberty view of ``mlsd_top`` leaves
-out the paths inside the tiles.
+The tile's LEF, Liberty, netlist and SPEF are delivered in the same form.
+Timing the top with the tile's Liberty view leaves out the paths inside the
+tiles, so the block is closed, and can be checked by the chip, with flat timing
+through all eight tiles.
 
-The kit's SRAM views are typical only. Every timing and power figure of the
-block that rests on them, at either corner, is therefore an estimate.
+The kit's SRAM views are typical only. The timing and power figures of the
+block that rest on them, at either corner, are therefore estimates.
