@@ -5,7 +5,7 @@ bardiglio-mlsd design review
 The plan was reviewed against the requirements before design work started, by
 working concrete cases through it: areas and pin counts against the floorplan,
 timing budgets across boundaries and corners, the clock and power plans, and
-the design's own hazards. Every fault that could be shown with a failing case is
+the design's own hazards. Each fault that could be shown with a failing case is
 listed below, with the fix taken into the plan and the run that covers it. Rows
 R1 to R11 come from the first review. Rows S1 to S4 come from a second review of
 the fixed plan, and their fixes are rules of *bardiglio-mlsd detector
@@ -39,7 +39,7 @@ claimed to pass here.
      - planned
    * - R2
      - A decision memory port carried 32 writes and 224 traceback reads in 256
-       cycles. One stall per block left traceback further behind with every
+       cycles. One stall per block left traceback further behind with each
        block, until it read decisions that had been overwritten.
      - serious
      - A memory word holds two steps of each slot and is read once, so the
