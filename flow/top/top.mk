@@ -72,3 +72,28 @@ $(eval $(call pnr_stage,$(TOP_DIR),scan,floorplan,$(TOP_DIR)/floorplan.odb,$(TOP
 $(eval $(call pnr_stage,$(TOP_DIR),grid,scan,$(TOP_DIR)/scan.odb,$(TOP_FLOW)/grid.tcl $(TOP_SHARED)))
 $(eval $(call pnr_stage,$(TOP_DIR),pins,grid,$(TOP_DIR)/grid.odb,$(TOP_FLOW)/pins.tcl $(TOP_SHARED)))
 $(eval $(call pnr_stage,$(TOP_DIR),place,pins,$(TOP_DIR)/pins.odb,$(TOP_FLOW)/place.tcl $(TOP_SHARED)))
+
+# floorplan and scan check of a placed level: check_floorplan DESIGN, DEF, SETTINGS, LEFS, LOG
+check_floorplan = DESIGN=$(1) DEF=$(2) SETTINGS=$(3) LIMITS=signoff/$(1).limits.toml EXTRA_LEFS="$(4)" \
+  $(PNR) -log $(5) scripts/check_floorplan.tcl > /dev/null 2>&1; status=$$?; \
+  grep -E '^(pass|FAIL) |^floorplan check' $(5); exit $$status
+
+.PHONY: check-floorplan check-floorplan-top check-floorplan-tile check-floorplan-case
+check-floorplan: check-floorplan-top check-floorplan-tile
+
+check-floorplan-top: $(TOP_DIR)/place.odb
+	@$(call check_floorplan,$(TOP),$(TOP_DIR)/place.def,$(TOP_FLOW)/settings.tcl,$(MEMORY_LEFS) $(TILE_LEF),$(TOP_DIR)/reports/check_floorplan.log)
+
+check-floorplan-tile: $(BUILD)/mlsd_tile/place.odb
+	@$(call check_floorplan,mlsd_tile,$(BUILD)/mlsd_tile/place.def,flow/tile/settings.tcl,,$(BUILD)/mlsd_tile/reports/check_floorplan.log)
+
+# the check must fail on the top's own placement with the tap ring mirrored about x and
+# one sample pin moved to the north edge
+check-floorplan-case: $(TOP_DIR)/place.odb
+	@sed -e '/u_tap_ring.u_macro fakeram/s/) FN ;/) FS ;/' \
+	  -e '/- smp_data\[0\] + NET/,/PLACED/s/PLACED ( \([0-9]*\) [0-9]* )/PLACED ( \1 97968 )/' \
+	  $(TOP_DIR)/place.def > $(TOP_DIR)/reports/case_place.def
+	@($(call check_floorplan,$(TOP),$(TOP_DIR)/reports/case_place.def,$(TOP_FLOW)/settings.tcl,$(MEMORY_LEFS) $(TILE_LEF),$(TOP_DIR)/reports/check_case.log)) > $(TOP_DIR)/reports/check_case.txt; \
+	  grep -q '^FAIL  orientation: u_tap_ring' $(TOP_DIR)/reports/check_case.txt \
+	  && grep -q '^FAIL  pins: .*smp_data\[0\] (north)' $(TOP_DIR)/reports/check_case.txt \
+	  && echo "check-floorplan-case: both faults found" || (echo "check-floorplan-case: a fault was missed"; exit 1)
