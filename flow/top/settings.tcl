@@ -17,7 +17,11 @@ set south_memories {u_tap_ring* u_sample_bank* u_decision[0-3]*}
 set north_memories {u_reorder_bank* u_decision[4-7]*}
 
 # scan
+# chains 0 to 15 pass through the tiles and need no stitching at the top
 set scan_enable scan_en
+set scan_domains {clk {16 17 18} ring_clk {19}}
+set scan_stripes 4
+set synchronizer_first_stages {*first_stage*}
 
 # grid
 set m7_pitch      10.8

@@ -30,13 +30,15 @@ $(TOP_DIR)/%: export NETLIST         = $(TOP_NETLIST)
 $(TOP_DIR)/%: export EXTRA_LEFS      = $(MEMORY_LEFS) $(TILE_LEF)
 $(TOP_DIR)/%: export EXTRA_LIBS_SLOW = $(MEMORY_LIBS) $(TILE_LIB_SLOW)
 
-.PHONY: top-synth top-abstract top-floorplan top-scan top-grid top-pins top-place
+.PHONY: top-synth top-abstract top-floorplan top-scan top-grid top-pins top-global top-stitch top-place
 top-synth:     $(TOP_NETLIST)
 top-abstract:  $(TILE_LEF)
 top-floorplan: $(TOP_DIR)/floorplan.odb
 top-scan:      $(TOP_DIR)/scan.odb
 top-grid:      $(TOP_DIR)/grid.odb
 top-pins:      $(TOP_DIR)/pins.odb
+top-global:    $(TOP_DIR)/global.odb
+top-stitch:    $(TOP_DIR)/stitch.odb
 top-place:     $(TOP_DIR)/place.odb
 
 ALL_TARGETS += top-place
@@ -71,7 +73,9 @@ $(eval $(call pnr_stage,$(TOP_DIR),floorplan,synth,$(TOP_NETLIST),$(TOP_FLOW)/fl
 $(eval $(call pnr_stage,$(TOP_DIR),scan,floorplan,$(TOP_DIR)/floorplan.odb,$(TOP_FLOW)/scan.tcl $(TOP_SHARED)))
 $(eval $(call pnr_stage,$(TOP_DIR),grid,scan,$(TOP_DIR)/scan.odb,$(TOP_FLOW)/grid.tcl $(TOP_SHARED)))
 $(eval $(call pnr_stage,$(TOP_DIR),pins,grid,$(TOP_DIR)/grid.odb,$(TOP_FLOW)/pins.tcl $(TOP_SHARED)))
-$(eval $(call pnr_stage,$(TOP_DIR),place,pins,$(TOP_DIR)/pins.odb,$(TOP_FLOW)/place.tcl $(TOP_SHARED)))
+$(eval $(call pnr_stage,$(TOP_DIR),global,pins,$(TOP_DIR)/pins.odb,$(TOP_FLOW)/global.tcl $(TOP_SHARED)))
+$(eval $(call pnr_stage,$(TOP_DIR),stitch,global,$(TOP_DIR)/global.odb,$(TOP_FLOW)/stitch.tcl $(TOP_SHARED)))
+$(eval $(call pnr_stage,$(TOP_DIR),place,stitch,$(TOP_DIR)/stitch.odb,$(TOP_FLOW)/place.tcl $(TOP_SHARED)))
 
 # floorplan and scan check of a placed level: check_floorplan DESIGN, DEF, SETTINGS, LEFS, LOG
 check_floorplan = DESIGN=$(1) DEF=$(2) SETTINGS=$(3) LIMITS=signoff/$(1).limits.toml EXTRA_LEFS="$(4)" \
