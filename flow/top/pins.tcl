@@ -5,7 +5,11 @@ open_stage grid
 set block [ord::get_db_block]
 set width [ord::dbu_to_microns [[$block getDieArea] xMax]]
 set height [ord::dbu_to_microns [[$block getDieArea] yMax]]
-set region_east [expr {[ord::dbu_to_microns [[[$block findInst u_tile0] getBBox] xMin]] - $tile_channel}]
+set tile_edges [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "mlsd_tile"} continue
+    [$inst getBBox] xMin
+}]
+set region_east [expr {[ord::dbu_to_microns [tcl::mathfunc::min {*}$tile_edges]] - $tile_channel}]
 
 proc port_names {patterns} {
     lmap port [get_ports $patterns] {get_name $port}
