@@ -6,16 +6,17 @@ package mlsd_pkg;
   localparam int TAPS = SPAN + 2;
   localparam int TAP_WIDTH = 10;
   localparam int TRIPLE_WIDTH = TAP_WIDTH + 2;
-  localparam int BASE_WIDTH = TAP_WIDTH + 2;
   localparam int SAMPLE_WIDTH = 8;
   localparam int LEVEL_WIDTH = 9;
   localparam int ENERGY_WIDTH = 2 * LEVEL_WIDTH;
   localparam int BRANCH_WIDTH = 10;
+  localparam int RESIDUAL_WIDTH = BRANCH_WIDTH + 1;
   localparam int METRIC_WIDTH = 12;
   localparam int SHIFT_WIDTH = 4;
 
   // the bounds are the largest carrier plus three times the largest tap on every term
   localparam int PARTIAL_WIDTH = $clog2(2048 + 1536 * SPAN) + 1;
+  localparam int BASE_WIDTH = PARTIAL_WIDTH;
   localparam int FIELD_WIDTH = $clog2(2048 + 1536 * (SPAN + 1)) + 1;
 
   // block schedule

@@ -82,7 +82,7 @@ module mlsd_tile
   assign tap_take = e_tap_sel[7];
 
   // block schedule
-  logic [SLOT_WIDTH-1:0] head;
+  logic [SLOTS-1:0]      head;
   logic                  copy;
   logic                  start;
   logic [SLOT_WIDTH-1:0] pending_slot;
@@ -100,31 +100,30 @@ module mlsd_tile
   );
 
   // tap sets
-  logic [1:0][STATES-1:0][BASE_WIDTH-1:0] field_base;
-  logic [1:0][SPAN-1:0][TAP_WIDTH-1:0]    field_single;
-  logic [1:0][SPAN-1:0][TRIPLE_WIDTH-1:0] field_triple;
-  logic [1:0][TAP_WIDTH-1:0]              level_single;
-  logic [1:0][TRIPLE_WIDTH-1:0]           level_triple;
-  logic [SHIFT_WIDTH-1:0]                 level_shift;
+  logic [1:0][STATES-1:0][BASE_WIDTH-1:0] tap_base;
+  logic [1:0][SPAN-1:0][TAP_WIDTH-1:0]    tap_single;
+  logic [1:0][SPAN-1:0][TRIPLE_WIDTH-1:0] tap_triple;
+  logic [1:0][TAP_WIDTH-1:0]              tap_current_single;
+  logic [1:0][TRIPLE_WIDTH-1:0]           tap_current_triple;
+  logic [SHIFT_WIDTH-1:0]                 tap_shift;
 
   mlsd_tile_taps u_taps (
-    .clk         (clk),
-    .rst         (rst),
-    .scan_en     (scan_en),
-    .take        (tap_take),
-    .word        (e_tap_word),
-    .slot        (e_tap_slot),
-    .data        (e_tap_data),
-    .copy        (copy),
-    .copy_slot   (pending_slot),
-    .field_slot  (head),
-    .field_base  (field_base),
-    .field_single(field_single),
-    .field_triple(field_triple),
-    .level_slot  (head - 2'd1),
-    .level_single(level_single),
-    .level_triple(level_triple),
-    .level_shift (level_shift)
+    .clk              (clk),
+    .rst              (rst),
+    .scan_en          (scan_en),
+    .take             (tap_take),
+    .word             (e_tap_word),
+    .slot             (e_tap_slot),
+    .data             (e_tap_data),
+    .copy             (copy),
+    .copy_slot        (pending_slot),
+    .read_select      (head),
+    .read_base        (tap_base),
+    .read_single      (tap_single),
+    .read_triple      (tap_triple),
+    .read_current_single(tap_current_single),
+    .read_current_triple(tap_current_triple),
+    .read_shift       (tap_shift)
   );
 
   // recursion ring
@@ -138,9 +137,14 @@ module mlsd_tile
   logic                                                 field_valid;
   logic [STEP_WIDTH-1:0]                                field_step;
   logic [1:0]                                           field_position;
+  logic [STATES-1:0][1:0]                               field_decision;
   logic [STATES-1:0][SPAN-1:0][1:0]                     field_history;
   logic [STATES-1:0][METRIC_WIDTH-1:0]                  field_metric;
   logic [1:0][STATES-1:0][PARTIAL_WIDTH-1:0]            field_partial;
+  logic [1:0][STATES-1:0][BASE_WIDTH-1:0]               field_base;
+  logic [1:0][TAP_WIDTH-1:0]                            field_current_single;
+  logic [1:0][TRIPLE_WIDTH-1:0]                         field_current_triple;
+  logic [SHIFT_WIDTH-1:0]                               field_shift;
 
   logic                                                 level_valid;
   logic [STEP_WIDTH-1:0]                                level_step;
@@ -148,14 +152,15 @@ module mlsd_tile
   logic [STATES-1:0][SPAN-1:0][1:0]                     level_history;
   logic [STATES-1:0][METRIC_WIDTH-1:0]                  level_metric;
   logic [1:0][STATES-1:0][STATES-1:0][LEVEL_WIDTH-1:0]  level_level;
+  logic [SAMPLE_WIDTH-1:0]                              level_sample;
 
   logic                                                 energy_valid;
   logic [STEP_WIDTH-1:0]                                energy_step;
   logic [1:0]                                           energy_position;
   logic [STATES-1:0][SPAN-1:0][1:0]                     energy_history;
   logic [STATES-1:0][METRIC_WIDTH-1:0]                  energy_metric;
-  logic [STATES-1:0][STATES-1:0][BRANCH_WIDTH-1:0]      energy_energy;
-  logic [SAMPLE_WIDTH-1:0]                              energy_sample;
+  logic [5:0][METRIC_WIDTH-1:0]                         energy_difference;
+  logic [STATES-1:0][STATES-1:0][RESIDUAL_WIDTH-1:0]    energy_residual;
 
   logic [1:0]            start_position;
   logic [SAMPLE_WIDTH-1:0] sample;
@@ -168,54 +173,66 @@ module mlsd_tile
     .first        (e_smp_first),
     .slot         (e_smp_slot),
     .data         (e_smp_data),
-    .base_slot    (head),
+    .base_select  (head),
     .base_position(start_position),
-    .read_slot    (head - 2'd2),
-    .read_position(level_position),
-    .read_byte    (level_step[2:0]),
+    .read_select  ({head[0], head[SLOTS-1:1]}),
+    .read_position(field_position),
+    .read_byte    (field_step[2:0]),
     .sample       (sample)
   );
 
   mlsd_tile_field u_field (
-    .clk           (clk),
-    .rst           (rst),
-    .start         (start),
-    .start_position(start_position),
-    .state_valid   (state_valid),
-    .state_step    (state_step),
-    .state_position(state_position),
-    .state_decision(state_decision),
-    .state_history (state_history),
-    .state_metric  (state_metric),
-    .tap_base      (field_base),
-    .tap_single    (field_single),
-    .tap_triple    (field_triple),
-    .valid         (field_valid),
-    .step          (field_step),
-    .position      (field_position),
-    .history       (field_history),
-    .metric        (field_metric),
-    .partial       (field_partial)
+    .clk             (clk),
+    .rst             (rst),
+    .start           (start),
+    .start_position  (start_position),
+    .state_valid     (state_valid),
+    .state_step      (state_step),
+    .state_position  (state_position),
+    .state_decision  (state_decision),
+    .state_history   (state_history),
+    .state_metric    (state_metric),
+    .tap_base        (tap_base),
+    .tap_single      (tap_single),
+    .tap_triple      (tap_triple),
+    .tap_current_single(tap_current_single),
+    .tap_current_triple(tap_current_triple),
+    .tap_shift       (tap_shift),
+    .valid           (field_valid),
+    .step            (field_step),
+    .position        (field_position),
+    .decision        (field_decision),
+    .history         (field_history),
+    .metric          (field_metric),
+    .partial         (field_partial),
+    .base            (field_base),
+    .current_single    (field_current_single),
+    .current_triple    (field_current_triple),
+    .shift           (field_shift)
   );
 
   mlsd_tile_level u_level (
-    .clk        (clk),
-    .rst        (rst),
-    .in_valid   (field_valid),
-    .in_step    (field_step),
-    .in_position(field_position),
-    .in_history (field_history),
-    .in_metric  (field_metric),
-    .in_partial (field_partial),
-    .tap_single (level_single),
-    .tap_triple (level_triple),
-    .tap_shift  (level_shift),
-    .valid      (level_valid),
-    .step       (level_step),
-    .position   (level_position),
-    .history    (level_history),
-    .metric     (level_metric),
-    .level      (level_level)
+    .clk            (clk),
+    .rst            (rst),
+    .in_valid       (field_valid),
+    .in_step        (field_step),
+    .in_position    (field_position),
+    .in_decision    (field_decision),
+    .in_history     (field_history),
+    .in_metric      (field_metric),
+    .in_partial     (field_partial),
+    .in_base        (field_base),
+    .in_current_single(field_current_single),
+    .in_current_triple(field_current_triple),
+    .in_shift       (field_shift),
+    .in_sample      (sample),
+    .valid          (level_valid),
+    .step           (level_step),
+    .position       (level_position),
+    .history        (level_history),
+    .metric         (level_metric),
+    .level          (level_level),
+    .sample         (level_sample)
   );
 
   mlsd_tile_energy u_energy (
@@ -227,32 +244,33 @@ module mlsd_tile
     .in_history (level_history),
     .in_metric  (level_metric),
     .in_level   (level_level),
-    .in_sample  (sample),
+    .in_sample  (level_sample),
     .valid      (energy_valid),
     .step       (energy_step),
     .position   (energy_position),
     .history    (energy_history),
     .metric     (energy_metric),
-    .energy     (energy_energy),
-    .sample     (energy_sample)
+    .difference (energy_difference),
+    .residual   (energy_residual)
   );
 
   mlsd_tile_acs u_acs (
-    .clk        (clk),
-    .rst        (rst),
-    .in_valid   (energy_valid),
-    .in_step    (energy_step),
-    .in_position(energy_position),
-    .in_history (energy_history),
-    .in_metric  (energy_metric),
-    .in_energy  (energy_energy),
-    .in_sample  (energy_sample),
-    .valid      (state_valid),
-    .step       (state_step),
-    .position   (state_position),
-    .history    (state_history),
-    .metric     (state_metric),
-    .decision   (state_decision)
+    .clk          (clk),
+    .rst          (rst),
+    .clear        (copy),
+    .in_valid     (energy_valid),
+    .in_step      (energy_step),
+    .in_position  (energy_position),
+    .in_history   (energy_history),
+    .in_metric    (energy_metric),
+    .in_difference(energy_difference),
+    .in_residual  (energy_residual),
+    .valid        (state_valid),
+    .step         (state_step),
+    .position     (state_position),
+    .history      (state_history),
+    .metric       (state_metric),
+    .decision     (state_decision)
   );
 
   // own lane, padded to D_TILE

@@ -16,18 +16,27 @@ module mlsd_tile_field
   input  logic [1:0][STATES-1:0][BASE_WIDTH-1:0]     tap_base,
   input  logic [1:0][SPAN-1:0][TAP_WIDTH-1:0]        tap_single,
   input  logic [1:0][SPAN-1:0][TRIPLE_WIDTH-1:0]     tap_triple,
+  input  logic [1:0][TAP_WIDTH-1:0]                  tap_current_single,
+  input  logic [1:0][TRIPLE_WIDTH-1:0]               tap_current_triple,
+  input  logic [SHIFT_WIDTH-1:0]                     tap_shift,
 
   output logic                                       valid,
   output logic [STEP_WIDTH-1:0]                      step,
   output logic [1:0]                                 position,
+  output logic [STATES-1:0][1:0]                     decision,
   output logic [STATES-1:0][SPAN-1:0][1:0]           history,
   output logic [STATES-1:0][METRIC_WIDTH-1:0]        metric,
-  output logic [1:0][STATES-1:0][PARTIAL_WIDTH-1:0]  partial
+  output logic [1:0][STATES-1:0][PARTIAL_WIDTH-1:0]  partial,
+  output logic [1:0][STATES-1:0][BASE_WIDTH-1:0]     base,
+  output logic [1:0][TAP_WIDTH-1:0]                  current_single,
+  output logic [1:0][TRIPLE_WIDTH-1:0]               current_triple,
+  output logic [SHIFT_WIDTH-1:0]                     shift
 );
 
   logic                                      next_valid;
   logic [STEP_WIDTH-1:0]                     next_step;
   logic [1:0]                                next_position;
+  logic [STATES-1:0][1:0]                    next_decision;
   logic [STATES-1:0][SPAN-1:0][1:0]          next_history;
   logic [STATES-1:0][METRIC_WIDTH-1:0]       next_metric;
   logic [1:0][STATES-1:0][PARTIAL_WIDTH-1:0] next_partial;
@@ -44,45 +53,43 @@ module mlsd_tile_field
       next_position = state_position;
     end
     next_metric = start ? '0 : state_metric;
+    next_decision = start ? '0 : state_decision;
   end
 
-  // survivor select
+  // survivor update, on histories that the add-compare-select stage clears before a start
   always_comb begin
     for (int a = 0; a < STATES; a++) begin
-      logic [1:0] predecessor;
-      predecessor = state_decision[a];
-      next_history[a][0] = predecessor;
+      next_history[a][0] = next_decision[a];
       for (int i = 1; i < SPAN; i++) begin
-        next_history[a][i] = state_history[predecessor][i - 1];
-      end
-      if (start) begin
-        next_history[a] = '0;
+        next_history[a][i] = state_history[next_decision[a]][i - 1];
       end
     end
   end
 
-  // partial field sums over h1 and the older taps
+  // Sums of m over h2 and the older taps are formed for each predecessor p, before
+  // the decision is known, and the level stage selects them by decision.
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      for (int s = 0; s < STATES; s++) begin
+      for (int p = 0; p < STATES; p++) begin
         logic signed [PARTIAL_WIDTH-1:0] sum;
-        logic [3:0] negatives;
-        negatives = '0;
-        sum = PARTIAL_WIDTH'($signed(tap_base[c][s]));
+        sum = '0;
         for (int i = 0; i < SPAN; i++) begin
           logic [1:0] symbol;
-          logic signed [PARTIAL_WIDTH-1:0] magnitude;
-          symbol = next_history[s][i];
-          if (symbol[1] == symbol[0]) begin
-            magnitude = PARTIAL_WIDTH'($signed(tap_triple[c][i]));
-          end else begin
-            magnitude = PARTIAL_WIDTH'($signed(tap_single[c][i]));
-          end
-          // negative levels add the complement here and the missing ones below
-          sum = sum + (symbol[1] ? magnitude : ~magnitude);
-          negatives = negatives + {3'b000, !symbol[1]};
+          logic signed [PARTIAL_WIDTH-1:0] single;
+          logic signed [PARTIAL_WIDTH-1:0] triple;
+          logic signed [PARTIAL_WIDTH-1:0] multiple;
+          symbol = (i == 0) ? 2'(p) : state_history[p][i - 1];
+          single = PARTIAL_WIDTH'($signed(tap_single[c][i]));
+          triple = PARTIAL_WIDTH'($signed(tap_triple[c][i]));
+          case (symbol)
+            2'd0: multiple = '0;
+            2'd1: multiple = single;
+            2'd2: multiple = single <<< 1;
+            default: multiple = triple;
+          endcase
+          sum = sum + multiple;
         end
-        next_partial[c][s] = sum + PARTIAL_WIDTH'(negatives);
+        next_partial[c][p] = sum;
       end
     end
   end
@@ -95,9 +102,14 @@ module mlsd_tile_field
     end
     step <= next_step;
     position <= next_position;
+    decision <= next_decision;
     history <= next_history;
     metric <= next_metric;
     partial <= next_partial;
+    base <= tap_base;
+    current_single <= tap_current_single;
+    current_triple <= tap_current_triple;
+    shift <= tap_shift;
   end
 
 endmodule

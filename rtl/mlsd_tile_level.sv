@@ -7,49 +7,55 @@ module mlsd_tile_level
   input  logic                                      in_valid,
   input  logic [STEP_WIDTH-1:0]                     in_step,
   input  logic [1:0]                                in_position,
+  input  logic [STATES-1:0][1:0]                    in_decision,
   input  logic [STATES-1:0][SPAN-1:0][1:0]          in_history,
   input  logic [STATES-1:0][METRIC_WIDTH-1:0]       in_metric,
   input  logic [1:0][STATES-1:0][PARTIAL_WIDTH-1:0] in_partial,
-
-  input  logic [1:0][TAP_WIDTH-1:0]                 tap_single,
-  input  logic [1:0][TRIPLE_WIDTH-1:0]              tap_triple,
-  input  logic [SHIFT_WIDTH-1:0]                    tap_shift,
+  input  logic [1:0][STATES-1:0][BASE_WIDTH-1:0]    in_base,
+  input  logic [1:0][TAP_WIDTH-1:0]                 in_current_single,
+  input  logic [1:0][TRIPLE_WIDTH-1:0]              in_current_triple,
+  input  logic [SHIFT_WIDTH-1:0]                    in_shift,
+  input  logic [SAMPLE_WIDTH-1:0]                   in_sample,
 
   output logic                                      valid,
   output logic [STEP_WIDTH-1:0]                     step,
   output logic [1:0]                                position,
   output logic [STATES-1:0][SPAN-1:0][1:0]          history,
   output logic [STATES-1:0][METRIC_WIDTH-1:0]       metric,
-  output logic [1:0][STATES-1:0][STATES-1:0][LEVEL_WIDTH-1:0] level
+  output logic [1:0][STATES-1:0][STATES-1:0][LEVEL_WIDTH-1:0] level,
+  output logic [SAMPLE_WIDTH-1:0]                   sample
 );
 
   logic [1:0][STATES-1:0][STATES-1:0][LEVEL_WIDTH-1:0] next_level;
 
-  // add h0 x(a), shift and saturate
+  // field sums, shift and saturation
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       logic signed [FIELD_WIDTH-1:0] single;
       logic signed [FIELD_WIDTH-1:0] triple;
-      single = FIELD_WIDTH'($signed(tap_single[c]));
-      triple = FIELD_WIDTH'($signed(tap_triple[c]));
+      single = FIELD_WIDTH'($signed(in_current_single[c]));
+      triple = FIELD_WIDTH'($signed(in_current_triple[c]));
       for (int s = 0; s < STATES; s++) begin
         logic signed [FIELD_WIDTH-1:0] partial;
         logic signed [FIELD_WIDTH-1:0] field [STATES];
-        partial = FIELD_WIDTH'($signed(in_partial[c][s]));
+        partial = FIELD_WIDTH'($signed(in_base[c][s])) + (FIELD_WIDTH'($signed(in_partial[c][in_decision[s]])) <<< 1);
         field[0] = partial - triple;
         field[1] = partial - single;
         field[2] = partial + single;
         field[3] = partial + triple;
         for (int a = 0; a < STATES; a++) begin
           logic signed [FIELD_WIDTH-1:0] shifted;
-          shifted = field[a] >>> tap_shift;
+          logic signed [LEVEL_WIDTH-1:0] saturated;
+          shifted = field[a] >>> in_shift;
           if (shifted > FIELD_WIDTH'(255)) begin
-            next_level[c][s][a] = 9'd255;
+            saturated = 9'sd255;
           end else if (shifted < -FIELD_WIDTH'(256)) begin
-            next_level[c][s][a] = -9'sd256;
+            saturated = -9'sd256;
           end else begin
-            next_level[c][s][a] = shifted[LEVEL_WIDTH-1:0];
+            saturated = shifted[LEVEL_WIDTH-1:0];
           end
+          // sign and ones' complement magnitude, so that the square needs no negation
+          next_level[c][s][a] = {saturated[8], saturated[7:0] ^ {8{saturated[8]}}};
         end
       end
     end
@@ -66,6 +72,7 @@ module mlsd_tile_level
     history <= in_history;
     metric <= in_metric;
     level <= next_level;
+    sample <= in_sample;
   end
 
 endmodule

@@ -8,9 +8,9 @@ module mlsd_tile_samples
   input  logic                  first,
   input  logic [SLOT_WIDTH-1:0] slot,
   input  logic [WORD_WIDTH-1:0] data,
-  input  logic [SLOT_WIDTH-1:0] base_slot,
+  input  logic [SLOTS-1:0]      base_select,
   output logic [1:0]            base_position,
-  input  logic [SLOT_WIDTH-1:0] read_slot,
+  input  logic [SLOTS-1:0]      read_select,
   input  logic [1:0]            read_position,
   input  logic [2:0]            read_byte,
   output logic [SAMPLE_WIDTH-1:0] sample
@@ -57,12 +57,24 @@ module mlsd_tile_samples
     end
   end
 
-  assign base_position = block_position[base_slot];
-
+  // read ports
   always_comb begin
-    logic [WORD_WIDTH-1:0] word;
-    word = words[read_slot][read_position];
-    sample = word[8*read_byte +: 8];
+    base_position = '0;
+    sample = '0;
+    for (int j = 0; j < SLOTS; j++) begin
+      if (base_select[j]) begin
+        base_position = base_position | block_position[j];
+      end
+      if (read_select[j]) begin
+        logic [WORD_WIDTH-1:0] word;
+        case (read_position)
+          2'd0: word = words[j][0];
+          2'd1: word = words[j][1];
+          default: word = words[j][2];
+        endcase
+        sample = sample | word[8*read_byte +: 8];
+      end
+    end
   end
 
 endmodule

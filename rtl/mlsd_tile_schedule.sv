@@ -6,7 +6,7 @@ module mlsd_tile_schedule
   input  logic                  take,
   input  logic                  first,
   input  logic [SLOT_WIDTH-1:0] slot,
-  output logic [SLOT_WIDTH-1:0] head,
+  output logic [SLOTS-1:0]      head,
   output logic                  copy,
   output logic                  start,
   output logic [SLOT_WIDTH-1:0] pending_slot
@@ -15,18 +15,23 @@ module mlsd_tile_schedule
   logic       pending;
   logic [5:0] timer;
 
-  // the word is seen one cycle after it was on the pins, where the head slot was 0
+  // The head slot is one-hot, to select the active set without a decoder. The word is
+  // seen one cycle after it was on the pins, where the head slot was 0.
   always_ff @(posedge clk) begin
     if (rst) begin
-      head <= '0;
+      head <= SLOTS'(1);
       pending <= 1'b0;
-    end else if (take && first) begin
-      head <= 2'd2;
-      pending <= 1'b1;
+      start <= 1'b0;
     end else begin
-      head <= head + 2'd1;
-      if (start) begin
-        pending <= 1'b0;
+      start <= copy;
+      if (take && first) begin
+        head <= SLOTS'(4);
+        pending <= 1'b1;
+      end else begin
+        head <= {head[SLOTS-2:0], head[SLOTS-1]};
+        if (copy) begin
+          pending <= 1'b0;
+        end
       end
     end
   end
@@ -41,7 +46,6 @@ module mlsd_tile_schedule
   end
 
   // step 0 of slot j reads the active set in head cycle 32 + j, so the copy goes one cycle earlier
-  assign start = pending && (timer == 6'(WINDOW) + 6'(pending_slot));
   assign copy = pending && (timer == 6'(WINDOW - 1) + 6'(pending_slot));
 
 endmodule

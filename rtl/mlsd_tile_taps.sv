@@ -11,15 +11,13 @@ module mlsd_tile_taps
   input  logic                  copy,
   input  logic [SLOT_WIDTH-1:0] copy_slot,
 
-  input  logic [SLOT_WIDTH-1:0] field_slot,
-  output logic [1:0][STATES-1:0][BASE_WIDTH-1:0] field_base,
-  output logic [1:0][SPAN-1:0][TAP_WIDTH-1:0]    field_single,
-  output logic [1:0][SPAN-1:0][TRIPLE_WIDTH-1:0] field_triple,
-
-  input  logic [SLOT_WIDTH-1:0] level_slot,
-  output logic [1:0][TAP_WIDTH-1:0]              level_single,
-  output logic [1:0][TRIPLE_WIDTH-1:0]           level_triple,
-  output logic [SHIFT_WIDTH-1:0]                 level_shift
+  input  logic [SLOTS-1:0]                       read_select,
+  output logic [1:0][STATES-1:0][BASE_WIDTH-1:0] read_base,
+  output logic [1:0][SPAN-1:0][TAP_WIDTH-1:0]    read_single,
+  output logic [1:0][SPAN-1:0][TRIPLE_WIDTH-1:0] read_triple,
+  output logic [1:0][TAP_WIDTH-1:0]              read_current_single,
+  output logic [1:0][TRIPLE_WIDTH-1:0]           read_current_triple,
+  output logic [SHIFT_WIDTH-1:0]                 read_shift
 );
 
   logic [TAP_WORDS-1:0][59:0] shadow;
@@ -59,8 +57,8 @@ module mlsd_tile_taps
 
   // derived values of the shadow
   logic [1:0][STATES-1:0][BASE_WIDTH-1:0] next_base;
-  logic [1:0][TAP_WIDTH-1:0]              next_level_single;
-  logic [1:0][TRIPLE_WIDTH-1:0]           next_level_triple;
+  logic [1:0][TAP_WIDTH-1:0]              next_current_single;
+  logic [1:0][TRIPLE_WIDTH-1:0]           next_current_triple;
   logic [1:0][SPAN-1:0][TAP_WIDTH-1:0]    next_single;
   logic [1:0][SPAN-1:0][TRIPLE_WIDTH-1:0] next_triple;
 
@@ -74,18 +72,25 @@ module mlsd_tile_taps
     return wide + (wide <<< 1);
   endfunction
 
+  // The older taps enter the field as 2 m - 3 h with m in {0, h, 2h, 3h}, so the
+  // bases take c + x(s) h1 - 3 (h2 + .. + h(SPAN+1)) and the sums need no negation.
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      logic signed [BASE_WIDTH-1:0] carrier;
-      logic signed [TAP_WIDTH-1:0] trellis;
-      carrier = BASE_WIDTH'(value(0, c));
-      trellis = value(2, c);
-      next_base[c][0] = carrier - times_three(trellis);
-      next_base[c][1] = carrier - BASE_WIDTH'(trellis);
-      next_base[c][2] = carrier + BASE_WIDTH'(trellis);
-      next_base[c][3] = carrier + times_three(trellis);
-      next_level_single[c] = value(1, c);
-      next_level_triple[c] = times_three(value(1, c));
+      logic signed [BASE_WIDTH-1:0] common;
+      logic signed [BASE_WIDTH-1:0] trellis;
+      common = BASE_WIDTH'(value(0, c));
+      for (int i = 0; i < SPAN; i++) begin
+        logic signed [BASE_WIDTH-1:0] tap;
+        tap = BASE_WIDTH'(value(i + 3, c));
+        common = common - tap - (tap <<< 1);
+      end
+      trellis = BASE_WIDTH'(value(2, c));
+      next_base[c][0] = common - BASE_WIDTH'(times_three(value(2, c)));
+      next_base[c][1] = common - trellis;
+      next_base[c][2] = common + trellis;
+      next_base[c][3] = common + BASE_WIDTH'(times_three(value(2, c)));
+      next_current_single[c] = value(1, c);
+      next_current_triple[c] = times_three(value(1, c));
       for (int i = 0; i < SPAN; i++) begin
         next_single[c][i] = value(i + 3, c);
         next_triple[c][i] = times_three(value(i + 3, c));
@@ -97,8 +102,8 @@ module mlsd_tile_taps
   logic [1:0][STATES-1:0][BASE_WIDTH-1:0] active_base [SLOTS];
   logic [1:0][SPAN-1:0][TAP_WIDTH-1:0]    active_single [SLOTS];
   logic [1:0][SPAN-1:0][TRIPLE_WIDTH-1:0] active_triple [SLOTS];
-  logic [1:0][TAP_WIDTH-1:0]              active_level_single [SLOTS];
-  logic [1:0][TRIPLE_WIDTH-1:0]           active_level_triple [SLOTS];
+  logic [1:0][TAP_WIDTH-1:0]              active_current_single [SLOTS];
+  logic [1:0][TRIPLE_WIDTH-1:0]           active_current_triple [SLOTS];
   logic [SHIFT_WIDTH-1:0]                 active_shift [SLOTS];
 
   for (genvar j = 0; j < SLOTS; j++) begin : g_active
@@ -114,33 +119,45 @@ module mlsd_tile_taps
     logic [1:0][STATES-1:0][BASE_WIDTH-1:0] slot_base;
     logic [1:0][SPAN-1:0][TAP_WIDTH-1:0]    slot_single;
     logic [1:0][SPAN-1:0][TRIPLE_WIDTH-1:0] slot_triple;
-    logic [1:0][TAP_WIDTH-1:0]              slot_level_single;
-    logic [1:0][TRIPLE_WIDTH-1:0]           slot_level_triple;
+    logic [1:0][TAP_WIDTH-1:0]              slot_current_single;
+    logic [1:0][TRIPLE_WIDTH-1:0]           slot_current_triple;
     logic [SHIFT_WIDTH-1:0]                 slot_shift;
 
     always_ff @(posedge gated_clk) begin
       slot_base <= next_base;
       slot_single <= next_single;
       slot_triple <= next_triple;
-      slot_level_single <= next_level_single;
-      slot_level_triple <= next_level_triple;
+      slot_current_single <= next_current_single;
+      slot_current_triple <= next_current_triple;
       slot_shift <= shadow_shift;
     end
 
     assign active_base[j] = slot_base;
     assign active_single[j] = slot_single;
     assign active_triple[j] = slot_triple;
-    assign active_level_single[j] = slot_level_single;
-    assign active_level_triple[j] = slot_level_triple;
+    assign active_current_single[j] = slot_current_single;
+    assign active_current_triple[j] = slot_current_triple;
     assign active_shift[j] = slot_shift;
   end
 
-  // read ports
-  assign field_base = active_base[field_slot];
-  assign field_single = active_single[field_slot];
-  assign field_triple = active_triple[field_slot];
-  assign level_single = active_level_single[level_slot];
-  assign level_triple = active_level_triple[level_slot];
-  assign level_shift = active_shift[level_slot];
+  // read port
+  always_comb begin
+    read_base = '0;
+    read_single = '0;
+    read_triple = '0;
+    read_current_single = '0;
+    read_current_triple = '0;
+    read_shift = '0;
+    for (int j = 0; j < SLOTS; j++) begin
+      if (read_select[j]) begin
+        read_base = read_base | active_base[j];
+        read_single = read_single | active_single[j];
+        read_triple = read_triple | active_triple[j];
+        read_current_single = read_current_single | active_current_single[j];
+        read_current_triple = read_current_triple | active_current_triple[j];
+        read_shift = read_shift | active_shift[j];
+      end
+    end
+  end
 
 endmodule
