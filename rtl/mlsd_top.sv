@@ -64,8 +64,8 @@ module mlsd_top (
   logic [1:0][63:0]  reorder_write_data;
   logic [1:0][63:0]  reorder_read_data;
 
-  logic [9:0]        frame;
   logic              taps_stored;
+  logic              block_release;
   logic              block_arrived;
   logic              block_read_done;
   logic [7:0]        drop_count;
@@ -125,8 +125,9 @@ module mlsd_top (
   mlsd_top_scheduler u_scheduler (
     .clk             (clk),
     .rst             (core_rst),
+    .scan_en         (scan_en),
     .taps_stored     (taps_stored),
-    .frame           (frame),
+    .block_release   (block_release),
     .read_enable     (read_enable),
     .read_bank       (read_bank),
     .read_row        (read_row),
@@ -232,7 +233,6 @@ module mlsd_top (
   ) u_lane0 (
     .clk               (clk),
     .rst               (core_rst),
-    .frame_low         (frame[2:0]),
     .lane_valid        (dec_valid_bus[0][0]),
     .lane_last         (dec_last_bus[0][0]),
     .lane_best         (dec_best_bus[0][1:0]),
@@ -256,7 +256,6 @@ module mlsd_top (
   ) u_lane1 (
     .clk               (clk),
     .rst               (core_rst),
-    .frame_low         (frame[2:0]),
     .lane_valid        (dec_valid_bus[0][1]),
     .lane_last         (dec_last_bus[0][1]),
     .lane_best         (dec_best_bus[0][3:2]),
@@ -280,7 +279,6 @@ module mlsd_top (
   ) u_lane2 (
     .clk               (clk),
     .rst               (core_rst),
-    .frame_low         (frame[2:0]),
     .lane_valid        (dec_valid_bus[0][2]),
     .lane_last         (dec_last_bus[0][2]),
     .lane_best         (dec_best_bus[0][5:4]),
@@ -304,7 +302,6 @@ module mlsd_top (
   ) u_lane3 (
     .clk               (clk),
     .rst               (core_rst),
-    .frame_low         (frame[2:0]),
     .lane_valid        (dec_valid_bus[0][3]),
     .lane_last         (dec_last_bus[0][3]),
     .lane_best         (dec_best_bus[0][7:6]),
@@ -328,7 +325,6 @@ module mlsd_top (
   ) u_lane4 (
     .clk               (clk),
     .rst               (core_rst),
-    .frame_low         (frame[2:0]),
     .lane_valid        (dec_valid_bus[0][4]),
     .lane_last         (dec_last_bus[0][4]),
     .lane_best         (dec_best_bus[0][9:8]),
@@ -352,7 +348,6 @@ module mlsd_top (
   ) u_lane5 (
     .clk               (clk),
     .rst               (core_rst),
-    .frame_low         (frame[2:0]),
     .lane_valid        (dec_valid_bus[0][5]),
     .lane_last         (dec_last_bus[0][5]),
     .lane_best         (dec_best_bus[0][11:10]),
@@ -376,7 +371,6 @@ module mlsd_top (
   ) u_lane6 (
     .clk               (clk),
     .rst               (core_rst),
-    .frame_low         (frame[2:0]),
     .lane_valid        (dec_valid_bus[0][6]),
     .lane_last         (dec_last_bus[0][6]),
     .lane_best         (dec_best_bus[0][13:12]),
@@ -400,7 +394,6 @@ module mlsd_top (
   ) u_lane7 (
     .clk               (clk),
     .rst               (core_rst),
-    .frame_low         (frame[2:0]),
     .lane_valid        (dec_valid_bus[0][7]),
     .lane_last         (dec_last_bus[0][7]),
     .lane_best         (dec_best_bus[0][15:14]),
@@ -424,6 +417,7 @@ module mlsd_top (
     .rst             (core_rst),
     .trace_begin     (trace_begin),
     .trace_sequence  (trace_sequence),
+    .block_release   (block_release),
     .request         (reorder_request),
     .request_bank    (reorder_request_bank),
     .request_address (reorder_request_address),

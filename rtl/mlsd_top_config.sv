@@ -19,6 +19,7 @@ module mlsd_top_config (
   logic        image_request_sync;
   logic        status_acknowledge_sync;
   logic        status_ready;
+  logic        image_taken;
   logic [15:0] image_block;
 
   mlsd_sync u_image_request_sync (
@@ -34,15 +35,21 @@ module mlsd_top_config (
   );
 
   // image from the ring
+  // The block count is read in the cycle after the new shift lands, when it
+  // already includes a block that arrived with the old shift.
   always_ff @(posedge clk) begin
     if (rst) begin
       image_acknowledge <= 1'b0;
+      image_taken <= 1'b0;
       shift <= '0;
       image_block <= '0;
     end else begin
       image_acknowledge <= image_request_sync;
+      image_taken <= image_request_sync && !image_acknowledge;
       if (image_request_sync && !image_acknowledge) begin
         shift <= image_data;
+      end
+      if (image_taken) begin
         image_block <= next_block;
       end
     end

@@ -5,7 +5,6 @@ module mlsd_top_decision_lane
 ) (
   input  logic        clk,
   input  logic        rst,
-  input  logic [2:0]  frame_low,
 
   input  logic        lane_valid,
   input  logic        lane_last,
@@ -30,8 +29,8 @@ module mlsd_top_decision_lane
 
   // cycles from a window start to the lane register holding step 0 of its
   // block in tile 0, through the sample read, the tile and the capture
-  localparam int CAPTURE_LATENCY = 4 + WARMUP + D_TILE + 1;
-  localparam logic [2:0] BYTE_OFFSET = 3'((CAPTURE_LATENCY + 2 * LANE) % 8);
+  localparam int CAPTURE_LATENCY = 5 + WARMUP + D_TILE + 1;
+  localparam logic [2:0] FIRST_POSITION = 3'((64 - CAPTURE_LATENCY - 2 * LANE) % 8);
 
   logic       valid_q;
   logic       last_q;
@@ -48,6 +47,9 @@ module mlsd_top_decision_lane
   logic [4:0] start_sequence;
 
   logic       busy;
+  logic       reads_pending;
+  logic       deciding;
+  logic       start;
   logic [1:0] slot;
   logic [4:0] sequence_number;
   logic [7:0] read_address;
@@ -86,14 +88,16 @@ module mlsd_top_decision_lane
     end
   end
 
-  // byte position 4 * (step mod 2) + local slot
-  assign byte_position = frame_low - BYTE_OFFSET;
-
+  // byte position 4 * (step mod 2) + local slot, counted from the frame start
   always_ff @(posedge clk) begin
     if (rst) begin
+      byte_position <= FIRST_POSITION;
       group <= '0;
-    end else if (byte_position == 3'd7) begin
-      group <= group + 8'd1;
+    end else begin
+      byte_position <= byte_position + 3'd1;
+      if (byte_position == 3'd7) begin
+        group <= group + 8'd1;
+      end
     end
   end
 
@@ -110,7 +114,7 @@ module mlsd_top_decision_lane
       start_pending <= 1'b0;
     end else if (trace_begin) begin
       start_pending <= 1'b1;
-    end else if (!busy && !packer_full && (byte_position == 3'd0)) begin
+    end else if (start) begin
       start_pending <= 1'b0;
     end
   end
@@ -124,8 +128,10 @@ module mlsd_top_decision_lane
     end
   end
 
+  assign start = start_pending && !busy && !packer_full && (byte_position == 3'd0);
+
   // decision memory reads, never in the write cycle
-  assign read_issue = busy && (reads_left != 7'd0) && (credit != 3'd4) && (byte_position != 3'd7);
+  assign read_issue = reads_pending && (credit != 3'd4) && (byte_position != 3'd7);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -163,29 +169,39 @@ module mlsd_top_decision_lane
   assign fifo_head = fifo[fifo_read];
   assign decision = step[0] ? fifo_head[15:8] : fifo_head[7:0];
 
-  // walk back one step per cycle, stalled by an unwritten reorder word
-  assign walk = busy && (fifo_count != 3'd0) && !(packer_full && !reorder_grant);
-  assign emit = walk && (step <= 8'(WARMUP + DECIDED - 1));
+  // walk back one step per cycle, stalled while a reorder word waits
+  assign walk = busy && (fifo_count != 3'd0) && !packer_full;
+  assign emit = walk && deciding;
   assign pop = walk && !step[0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       busy <= 1'b0;
+      deciding <= 1'b0;
+      reads_pending <= 1'b0;
+      reads_left <= '0;
       fifo_write <= '0;
       fifo_read <= '0;
       fifo_count <= '0;
       credit <= '0;
-      reads_left <= '0;
     end else begin
-      if (start_pending && !busy && !packer_full && (byte_position == 3'd0)) begin
+      if (start) begin
         busy <= 1'b1;
-        reads_left <= 7'd112;
+        reads_pending <= 1'b1;
+        reads_left <= 7'd111;
       end else begin
+        if (walk && (step == 8'(WARMUP + DECIDED))) begin
+          deciding <= 1'b1;
+        end
         if (walk && (step == 8'(WARMUP))) begin
           busy <= 1'b0;
+          deciding <= 1'b0;
         end
         if (read_issue) begin
           reads_left <= reads_left - 7'd1;
+          if (reads_left == 7'd0) begin
+            reads_pending <= 1'b0;
+          end
         end
       end
       if (read_d2) begin
@@ -200,7 +216,7 @@ module mlsd_top_decision_lane
   end
 
   always_ff @(posedge clk) begin
-    if (start_pending && !busy && !packer_full && (byte_position == 3'd0)) begin
+    if (start) begin
       step <= 8'd255;
       state <= start_best;
       slot <= start_slot;

@@ -34,8 +34,8 @@ module mlsd_top_sample_buffer (
   logic [10:0] occupancy;
   logic        accept;
   logic [9:0]  write_pointer;
-  logic [4:0]  word_phase;
-  logic        primed;
+  logic [4:0]  words_to_arrival;
+  logic        arrival_next;
 
   logic        hold_valid;
   logic [63:0] hold_data;
@@ -85,17 +85,15 @@ module mlsd_top_sample_buffer (
   // block k arrives with word 24k+31
   always_ff @(posedge clk) begin
     if (rst) begin
-      word_phase <= '0;
-      primed <= 1'b0;
+      words_to_arrival <= 5'd31;
+      arrival_next <= 1'b0;
     end else if (accept) begin
-      word_phase <= (word_phase == 5'd23) ? 5'd0 : word_phase + 5'd1;
-      if (word_phase == 5'd7) begin
-        primed <= 1'b1;
-      end
+      words_to_arrival <= arrival_next ? 5'd23 : words_to_arrival - 5'd1;
+      arrival_next <= (words_to_arrival == 5'd1);
     end
   end
 
-  assign block_arrived = accept && primed && (word_phase == 5'd7);
+  assign block_arrived = accept && arrival_next;
 
   // hold register
   // Once a word waits, every following word passes through the hold register
@@ -111,7 +109,7 @@ module mlsd_top_sample_buffer (
   end
 
   always_ff @(posedge clk) begin
-    if (accept && (hold_valid || (write_pointer[1:0] == read_bank))) begin
+    if (hold_valid || (write_pointer[1:0] == read_bank)) begin
       hold_data <= smp_data_q;
       hold_address <= write_pointer;
     end
@@ -123,9 +121,7 @@ module mlsd_top_sample_buffer (
 
   // bank ports
   always_ff @(posedge clk) begin
-    if (write_go) begin
-      bank_write_data <= write_data;
-    end
+    bank_write_data <= write_data;
   end
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank

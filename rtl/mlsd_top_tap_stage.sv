@@ -143,7 +143,7 @@ module mlsd_top_tap_stage (
     end
   end
 
-  assign next_block = arrival_count + {15'd0, block_arrived};
+  assign next_block = arrival_count;
 
   // ring port, reads of the scheduler first
   assign taps_stored = pending_valid && !read_request;
