@@ -77,23 +77,24 @@ $(eval $(call pnr_stage,$(TOP_DIR),global,pins,$(TOP_DIR)/pins.odb,$(TOP_FLOW)/g
 $(eval $(call pnr_stage,$(TOP_DIR),stitch,global,$(TOP_DIR)/global.odb,$(TOP_FLOW)/stitch.tcl $(TOP_SHARED)))
 $(eval $(call pnr_stage,$(TOP_DIR),place,stitch,$(TOP_DIR)/stitch.odb,$(TOP_FLOW)/place.tcl $(TOP_SHARED)))
 
-# floorplan and scan check of a placed level: check_floorplan DESIGN, DEF, SETTINGS, LEFS, LOG
-check_floorplan = DESIGN=$(1) DEF=$(2) SETTINGS=$(3) LIMITS=signoff/$(1).limits.toml EXTRA_LEFS="$(4)" \
+# floorplan and scan check of a placed level: check_floorplan DESIGN, DEF, SETTINGS, LEFS, LOG;
+# the checks build nothing, so a level that is not placed fails as a missing input
+check_floorplan = mkdir -p $(dir $(5)); DESIGN=$(1) DEF=$(2) SETTINGS=$(3) LIMITS=signoff/$(1).limits.toml EXTRA_LEFS="$(4)" \
   $(PNR) -log $(5) scripts/check_floorplan.tcl > /dev/null 2>&1; status=$$?; \
   grep -E '^(pass|FAIL) |^floorplan check' $(5); exit $$status
 
 .PHONY: check-floorplan check-floorplan-top check-floorplan-tile check-floorplan-case
 check-floorplan: check-floorplan-top check-floorplan-tile
 
-check-floorplan-top: $(TOP_DIR)/place.odb
-	@$(call check_floorplan,$(TOP),$(TOP_DIR)/place.def,$(TOP_FLOW)/settings.tcl,$(MEMORY_LEFS) $(TILE_LEF),$(TOP_DIR)/reports/check_floorplan.log)
+check-floorplan-top:
+	@$(call check_floorplan,$(TOP),$(TOP_DIR)/place.def,$(TOP_FLOW)/settings.tcl,$(MEMORY_LEFS) $(TILE_LEF),$(TOP_DIR)/reports/check_floorplan_top.log)
 
-check-floorplan-tile: $(BUILD)/mlsd_tile/place.odb
-	@$(call check_floorplan,mlsd_tile,$(BUILD)/mlsd_tile/place.def,flow/tile/settings.tcl,,$(BUILD)/mlsd_tile/reports/check_floorplan.log)
+check-floorplan-tile:
+	@$(call check_floorplan,mlsd_tile,$(BUILD)/mlsd_tile/place.def,flow/tile/settings.tcl,,$(TOP_DIR)/reports/check_floorplan_tile.log)
 
 # the check must fail on the top's own placement with the tap ring mirrored about x and
 # one sample pin moved to the north edge
-check-floorplan-case: $(TOP_DIR)/place.odb
+check-floorplan-case:
 	@sed -e '/u_tap_ring.u_macro fakeram/s/) FN ;/) FS ;/' \
 	  -e '/- smp_data\[0\] + NET/,/PLACED/s/PLACED ( \([0-9]*\) [0-9]* )/PLACED ( \1 97968 )/' \
 	  $(TOP_DIR)/place.def > $(TOP_DIR)/reports/case_place.def
