@@ -1,0 +1,24 @@
+# synthesis
+SYNTH_TOOL    := gatesyn
+SYNTH_VERSION := $(shell $(SYNTH_TOOL) --version 2>/dev/null | head -1)
+SYNTH         = $(SYNTH_TOOL) tools/synth.tcl
+
+# place and route
+PNR_TOOL      := laypnr
+PNR_VERSION   := $(shell $(PNR_TOOL) -version 2>/dev/null | head -1)
+PNR           = $(PNR_TOOL) -exit -no_init -no_splash -threads $(THREADS)
+PNR_HOOK      := tools/pnr_hook.tcl
+
+# simulation
+SIM_TOOL      := poppy
+SIM_VERSION   := $(shell $(SIM_TOOL) --version 2>/dev/null | head -1)
+SIM           = $(SIM_TOOL) sim
+
+# equivalence
+EQUIV_TOOL    := eqcheck
+EQUIV_VERSION := $(shell $(EQUIV_TOOL) --version 2>/dev/null | head -1)
+EQUIV         = tools/equiv.sh
+
+TOOL_VERSIONS = $(SYNTH_VERSION) $(PNR_VERSION) $(SIM_VERSION) $(EQUIV_VERSION)
+
+export PNR_HOOK
