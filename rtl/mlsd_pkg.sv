@@ -4,6 +4,7 @@ package mlsd_pkg;
   localparam int SPAN = 8;
   localparam int STATES = 4;
   localparam int TAPS = SPAN + 2;
+  localparam int HISTORY = SPAN - 1;
   localparam int TAP_WIDTH = 10;
   localparam int TRIPLE_WIDTH = TAP_WIDTH + 2;
   localparam int SAMPLE_WIDTH = 8;

@@ -130,15 +130,14 @@ module mlsd_tile
   logic                                                 state_valid;
   logic [STEP_WIDTH-1:0]                                state_step;
   logic [1:0]                                           state_position;
-  logic [STATES-1:0][SPAN-1:0][1:0]                     state_history;
+  logic [STATES-1:0][HISTORY-1:0][1:0]                     state_history;
   logic [STATES-1:0][METRIC_WIDTH-1:0]                  state_metric;
   logic [STATES-1:0][1:0]                               state_decision;
 
   logic                                                 field_valid;
   logic [STEP_WIDTH-1:0]                                field_step;
   logic [1:0]                                           field_position;
-  logic [STATES-1:0][1:0]                               field_decision;
-  logic [STATES-1:0][SPAN-1:0][1:0]                     field_history;
+  logic [STATES-1:0][HISTORY-1:0][1:0]                     field_history;
   logic [STATES-1:0][METRIC_WIDTH-1:0]                  field_metric;
   logic [1:0][STATES-1:0][PARTIAL_WIDTH-1:0]            field_partial;
   logic [1:0][STATES-1:0][BASE_WIDTH-1:0]               field_base;
@@ -149,7 +148,7 @@ module mlsd_tile
   logic                                                 level_valid;
   logic [STEP_WIDTH-1:0]                                level_step;
   logic [1:0]                                           level_position;
-  logic [STATES-1:0][SPAN-1:0][1:0]                     level_history;
+  logic [STATES-1:0][HISTORY-1:0][1:0]                     level_history;
   logic [STATES-1:0][METRIC_WIDTH-1:0]                  level_metric;
   logic [1:0][STATES-1:0][STATES-1:0][LEVEL_WIDTH-1:0]  level_level;
   logic [SAMPLE_WIDTH-1:0]                              level_sample;
@@ -157,7 +156,7 @@ module mlsd_tile
   logic                                                 energy_valid;
   logic [STEP_WIDTH-1:0]                                energy_step;
   logic [1:0]                                           energy_position;
-  logic [STATES-1:0][SPAN-1:0][1:0]                     energy_history;
+  logic [STATES-1:0][HISTORY-1:0][1:0]                     energy_history;
   logic [STATES-1:0][METRIC_WIDTH-1:0]                  energy_metric;
   logic [5:0][METRIC_WIDTH-1:0]                         energy_difference;
   logic [STATES-1:0][STATES-1:0][RESIDUAL_WIDTH-1:0]    energy_residual;
@@ -201,7 +200,6 @@ module mlsd_tile
     .valid           (field_valid),
     .step            (field_step),
     .position        (field_position),
-    .decision        (field_decision),
     .history         (field_history),
     .metric          (field_metric),
     .partial         (field_partial),
@@ -217,7 +215,6 @@ module mlsd_tile
     .in_valid       (field_valid),
     .in_step        (field_step),
     .in_position    (field_position),
-    .in_decision    (field_decision),
     .in_history     (field_history),
     .in_metric      (field_metric),
     .in_partial     (field_partial),

@@ -8,7 +8,7 @@ module mlsd_tile_acs
   input  logic                                              in_valid,
   input  logic [STEP_WIDTH-1:0]                             in_step,
   input  logic [1:0]                                        in_position,
-  input  logic [STATES-1:0][SPAN-1:0][1:0]                  in_history,
+  input  logic [STATES-1:0][HISTORY-1:0][1:0]                  in_history,
   input  logic [STATES-1:0][METRIC_WIDTH-1:0]               in_metric,
   input  logic [5:0][METRIC_WIDTH-1:0]                      in_difference,
   input  logic [STATES-1:0][STATES-1:0][RESIDUAL_WIDTH-1:0] in_residual,
@@ -16,7 +16,7 @@ module mlsd_tile_acs
   output logic                                              valid,
   output logic [STEP_WIDTH-1:0]                             step,
   output logic [1:0]                                        position,
-  output logic [STATES-1:0][SPAN-1:0][1:0]                  history,
+  output logic [STATES-1:0][HISTORY-1:0][1:0]                  history,
   output logic [STATES-1:0][METRIC_WIDTH-1:0]               metric,
   output logic [STATES-1:0][1:0]                            decision
 );

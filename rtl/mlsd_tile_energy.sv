@@ -7,7 +7,7 @@ module mlsd_tile_energy
   input  logic                                      in_valid,
   input  logic [STEP_WIDTH-1:0]                     in_step,
   input  logic [1:0]                                in_position,
-  input  logic [STATES-1:0][SPAN-1:0][1:0]          in_history,
+  input  logic [STATES-1:0][HISTORY-1:0][1:0]          in_history,
   input  logic [STATES-1:0][METRIC_WIDTH-1:0]       in_metric,
   input  logic [1:0][STATES-1:0][STATES-1:0][LEVEL_WIDTH-1:0] in_level,
   input  logic [SAMPLE_WIDTH-1:0]                   in_sample,
@@ -15,7 +15,7 @@ module mlsd_tile_energy
   output logic                                      valid,
   output logic [STEP_WIDTH-1:0]                     step,
   output logic [1:0]                                position,
-  output logic [STATES-1:0][SPAN-1:0][1:0]          history,
+  output logic [STATES-1:0][HISTORY-1:0][1:0]          history,
   output logic [STATES-1:0][METRIC_WIDTH-1:0]       metric,
   output logic [5:0][METRIC_WIDTH-1:0]              difference,
   output logic [STATES-1:0][STATES-1:0][RESIDUAL_WIDTH-1:0] residual

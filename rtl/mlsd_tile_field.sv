@@ -10,7 +10,7 @@ module mlsd_tile_field
   input  logic [STEP_WIDTH-1:0]                      state_step,
   input  logic [1:0]                                 state_position,
   input  logic [STATES-1:0][1:0]                     state_decision,
-  input  logic [STATES-1:0][SPAN-1:0][1:0]           state_history,
+  input  logic [STATES-1:0][HISTORY-1:0][1:0]           state_history,
   input  logic [STATES-1:0][METRIC_WIDTH-1:0]        state_metric,
 
   input  logic [1:0][STATES-1:0][BASE_WIDTH-1:0]     tap_base,
@@ -23,8 +23,7 @@ module mlsd_tile_field
   output logic                                       valid,
   output logic [STEP_WIDTH-1:0]                      step,
   output logic [1:0]                                 position,
-  output logic [STATES-1:0][1:0]                     decision,
-  output logic [STATES-1:0][SPAN-1:0][1:0]           history,
+  output logic [STATES-1:0][HISTORY-1:0][1:0]           history,
   output logic [STATES-1:0][METRIC_WIDTH-1:0]        metric,
   output logic [1:0][STATES-1:0][PARTIAL_WIDTH-1:0]  partial,
   output logic [1:0][STATES-1:0][BASE_WIDTH-1:0]     base,
@@ -37,7 +36,7 @@ module mlsd_tile_field
   logic [STEP_WIDTH-1:0]                     next_step;
   logic [1:0]                                next_position;
   logic [STATES-1:0][1:0]                    next_decision;
-  logic [STATES-1:0][SPAN-1:0][1:0]          next_history;
+  logic [STATES-1:0][HISTORY-1:0][1:0]          next_history;
   logic [STATES-1:0][METRIC_WIDTH-1:0]       next_metric;
   logic [1:0][STATES-1:0][PARTIAL_WIDTH-1:0] next_partial;
 
@@ -60,14 +59,15 @@ module mlsd_tile_field
   always_comb begin
     for (int a = 0; a < STATES; a++) begin
       next_history[a][0] = next_decision[a];
-      for (int i = 1; i < SPAN; i++) begin
+      for (int i = 1; i < HISTORY; i++) begin
         next_history[a][i] = state_history[next_decision[a]][i - 1];
       end
     end
   end
 
   // Sums of m over h2 and the older taps are formed for each predecessor p, before
-  // the decision is known, and the level stage selects them by decision.
+  // the decision is known, and the level stage selects them by the decision, which
+  // is the first entry of the history.
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       for (int p = 0; p < STATES; p++) begin
@@ -102,7 +102,6 @@ module mlsd_tile_field
     end
     step <= next_step;
     position <= next_position;
-    decision <= next_decision;
     history <= next_history;
     metric <= next_metric;
     partial <= next_partial;

@@ -7,8 +7,7 @@ module mlsd_tile_level
   input  logic                                      in_valid,
   input  logic [STEP_WIDTH-1:0]                     in_step,
   input  logic [1:0]                                in_position,
-  input  logic [STATES-1:0][1:0]                    in_decision,
-  input  logic [STATES-1:0][SPAN-1:0][1:0]          in_history,
+  input  logic [STATES-1:0][HISTORY-1:0][1:0]          in_history,
   input  logic [STATES-1:0][METRIC_WIDTH-1:0]       in_metric,
   input  logic [1:0][STATES-1:0][PARTIAL_WIDTH-1:0] in_partial,
   input  logic [1:0][STATES-1:0][BASE_WIDTH-1:0]    in_base,
@@ -20,7 +19,7 @@ module mlsd_tile_level
   output logic                                      valid,
   output logic [STEP_WIDTH-1:0]                     step,
   output logic [1:0]                                position,
-  output logic [STATES-1:0][SPAN-1:0][1:0]          history,
+  output logic [STATES-1:0][HISTORY-1:0][1:0]          history,
   output logic [STATES-1:0][METRIC_WIDTH-1:0]       metric,
   output logic [1:0][STATES-1:0][STATES-1:0][LEVEL_WIDTH-1:0] level,
   output logic [SAMPLE_WIDTH-1:0]                   sample
@@ -38,7 +37,7 @@ module mlsd_tile_level
       for (int s = 0; s < STATES; s++) begin
         logic signed [FIELD_WIDTH-1:0] partial;
         logic signed [FIELD_WIDTH-1:0] field [STATES];
-        partial = FIELD_WIDTH'($signed(in_base[c][s])) + (FIELD_WIDTH'($signed(in_partial[c][in_decision[s]])) <<< 1);
+        partial = FIELD_WIDTH'($signed(in_base[c][s])) + (FIELD_WIDTH'($signed(in_partial[c][in_history[s][0]])) <<< 1);
         field[0] = partial - triple;
         field[1] = partial - single;
         field[2] = partial + single;
