@@ -30,16 +30,15 @@ define_pdn_grid -macro -name tiles -cells {mlsd_tile} -voltage_domains CORE
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch $v6_cut_pitch
 
 # memories
-# the M7 straps drop onto the memories' M4 supply pins through stacked vias
+# M5 and M6 straps over each memory pick up its M4 supply pins and carry them to M7
 define_pdn_grid -macro -name memories -cells {fakeram.*} -voltage_domains CORE -halo $macro_halo
-add_pdn_connect -grid memories -layers {M4 M7} -cut_pitch $v6_cut_pitch
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
+add_pdn_stripe -grid memories -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
+add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
+add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch $v6_cut_pitch
 
 pdngen
-
-# upper layers
-# the kit gives M8 and M9 no resistance, which stops the drop analysis
-set_layer_rc -layer M8 -resistance $m8_resistance
-set_layer_rc -layer M9 -resistance $m9_resistance
 
 check_power_grid -net VDD
 check_power_grid -net VSS

@@ -16,4 +16,12 @@ check_placement -verbose
 estimate_parasitics -placement
 report_stage place
 
+# early drop estimate
+# the kit gives M8 and M9 no resistance, which stops the drop analysis; the supply pins
+# feed the grid here, where sign-off feeds it at the bump sites
+set_layer_rc -layer M8 -resistance $m8_resistance
+set_layer_rc -layer M9 -resistance $m9_resistance
+analyze_power_grid -net VDD -voltage_file $reports/place.vdd.csv
+analyze_power_grid -net VSS -voltage_file $reports/place.vss.csv
+
 save_stage place def

@@ -24,7 +24,7 @@ set scan_stripes 4
 set synchronizer_first_stages {*first_stage*}
 
 # grid
-set m7_pitch      10.8
+set m7_pitch      5.4
 set m8_pitch      21.6
 set m9_pitch      43.2
 set v6_cut_pitch  0.078
