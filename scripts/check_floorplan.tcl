@@ -270,8 +270,12 @@ foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     set layer [pin_layer $bterm]
     if {[$bterm getSigType] in {POWER GROUND}} {
-        if {$layer ne "NULL" && [$layer getName] eq $supply_layer} {
-            incr supply_pins
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[[$box getTechLayer] getName] eq $supply_layer} {
+                    incr supply_pins
+                }
+            }
         }
         continue
     }
@@ -304,7 +308,7 @@ foreach bterm [$block getBTerms] {
 }
 result [expr {[llength $misplaced] == 0}] pins "[llength $misplaced] misplaced[expr {[llength $misplaced] ? ", such as [lrange $misplaced 0 4]" : ""}]"
 result [expr {[llength $above] == 0}] layers "[llength $above] signal pins above $top_layer or without a shape"
-result [expr {$supply_pins >= 2}] layers "$supply_pins supply pins on $supply_layer"
+result [expr {$supply_pins >= 2}] layers "$supply_pins supply pin shapes on $supply_layer"
 
 # scan chains
 # a chain runs from scan_in[i] to scan_out[i] through scan inputs, tiles and buffers
