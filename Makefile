@@ -1,0 +1,12 @@
+THREADS ?= 6
+
+include tools/tools.mk
+include flow/common/common.mk
+include flow/tile/tile.mk
+-include flow/top/top.mk
+
+.DEFAULT_GOAL := all
+
+.PHONY: all ci
+all: $(ALL_TARGETS)
+ci: $(CI_TARGETS)

@@ -1,0 +1,39 @@
+BUILD          := build
+FLOW_COMMON    := flow/common
+STAMP          := $(FLOW_COMMON)/stamp.sh
+SDC_HELPER_DIR := /opt/signoff
+OPENROAD       ?= openroad
+
+include $(FLOW_COMMON)/asap7.mk
+
+# a design's sources as its description lists them
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["$(2)"]))' $(1))
+
+COMMON_TCL := $(FLOW_COMMON)/setup.tcl $(FLOW_COMMON)/scan.tcl $(FLOW_COMMON)/reports.tcl
+
+# limits that the flow's own checks hold
+SLVT_MAX_PCT       := 25
+MACRO_ORIENTATIONS := R0 MY
+
+export FLOW_COMMON SDC_HELPER_DIR THREADS SLVT_MAX_PCT MACRO_ORIENTATIONS
+
+.PHONY: FORCE
+FORCE:
+
+.DELETE_ON_ERROR:
+
+# pnr_stage DIR, STAGE, PREVIOUS STAGE, ITS OUTPUT, SCRIPTS: a layout stage whose key
+# chains the previous stage's key with the scripts, so only changed content reruns it
+define pnr_stage
+$(1)/$(2).key: $(1)/$(3).key FORCE
+	@$$(STAMP) $$@ "$$(PNR_VERSION) $$(DONT_USE_CELLS)" $$< $(5)
+
+$(1)/$(2).odb: $(1)/$(2).key | $(4)
+	@mkdir -p $(1)/logs
+	@echo "$(2): $(1)"
+	@$$(PNR) -log $(1)/logs/$(2).log $(firstword $(5)) > /dev/null 2>&1 || (tail -30 $(1)/logs/$(2).log; exit 1)
+endef
+
+# picture DEF, PNG
+picture = QT_QPA_PLATFORM=offscreen DEF=$(1) PNG=$(2) $(OPENROAD) -no_init -no_splash -exit \
+  $(FLOW_COMMON)/picture.tcl > $(2:.png=.picture.log) 2>&1 || (tail -20 $(2:.png=.picture.log); exit 1)

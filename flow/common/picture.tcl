@@ -1,0 +1,13 @@
+read_lef $::env(TECH_LEF)
+foreach lef $::env(SC_LEFS) {
+    read_lef $lef
+}
+read_def $::env(DEF)
+
+# cells and signal wires, with the supply nets dimmed out
+save_image -width 1200 \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    -display_option {Layers/M1 false} \
+    -display_option {Layers/M2 false} \
+    $::env(PNG)

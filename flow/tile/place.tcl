@@ -1,0 +1,20 @@
+source $::env(FLOW_COMMON)/setup.tcl
+source $::env(FLOW_COMMON)/reports.tcl
+source $::env(FLOW_DESIGN)/settings.tcl
+open_stage stitch
+
+# port buffers and electrical repair
+estimate_parasitics -placement
+buffer_ports
+repair_design
+
+# legal placement
+detailed_placement
+improve_placement
+check_placement
+
+# placed timing
+estimate_parasitics -placement
+report_stage place
+
+save_stage place def
