@@ -35,7 +35,8 @@ free area. The plan's estimate of 265 um agrees with the reading above.
 Channel blockages
 =================
 
-The first placement stopped in legalization::
+The first placement, still on the port-complete top with its units left out, stopped
+in legalization::
 
     [WARNING DPL-9532] 5174 of them are fixed and lie under a placement blockage, first PHY_EDGE_ROW_178_1_Right_3779.
     [ERROR DPL-0033] detailed placement checks failed during check placement.

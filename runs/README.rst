@@ -1,0 +1,15 @@
+====
+Runs
+====
+
+Each row is a layout run that decided something, with its record beside this file.
+Slack is at the slow corner, before the clock tree unless the stage says otherwise.
+Area is the die.
+
+=================  =========  ==============  ========  ========  =========  ========  =====  ==========
+Record             Level      Stage reached   WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)
+=================  =========  ==============  ========  ========  =========  ========  =====  ==========
+top_place.rst      mlsd_top   legalization    none      none      none       0.088     none   83,320
+top_place.rst      mlsd_top   placement       +17.3     0         -6.3       0.099     none   84,416
+top_grid.rst       mlsd_top   placement       -0.1      -0.1      -5.6       0.096     none   84,416
+=================  =========  ==============  ========  ========  =========  ========  =====  ==========
