@@ -109,14 +109,15 @@ puts [format "floorplan: cells %.1f um2 with scan, memories %.1f um2, region %.3
     $cell_area $memory_area $region_width $width_by_area $width_by_rows]
 
 # outline
+# the tiles snap to the routing tracks as they are placed, which can widen each channel a
+# little, so the die is drawn again from the last tile once they stand
 set tiles [lsort -dictionary [lmap inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "mlsd_tile"} continue
     $inst getName
 }]]
-set width [snap_up [expr {$region_width + [llength $tiles] * ($tile_channel + $tile_width) + $east_end}] $site_width]
+set width [snap_up [expr {$region_width + [llength $tiles] * ($tile_channel + $tile_width + 1.0) + $east_end}] $site_width]
 initialize_floorplan -site $::env(PLACE_SITE) -die_area "0 0 $width $height" -core_area "0 0 $width $height"
 source $::env(TRACKS_TCL)
-puts [format "floorplan: die %.3f x %.3f um, %d tiles" $width $height [llength $tiles]]
 
 # tiles
 set x [expr {$region_width + $tile_channel}]
@@ -124,6 +125,11 @@ foreach name $tiles {
     place_macro -macro_name $name -location "$x 0" -orientation R0
     set x [expr {[um [[[$block findInst $name] getBBox] xMax]] + $tile_channel}]
 }
+
+set width [snap_up [expr {$x - $tile_channel + $east_end}] $site_width]
+initialize_floorplan -site $::env(PLACE_SITE) -die_area "0 0 $width $height" -core_area "0 0 $width $height"
+source $::env(TRACKS_TCL)
+puts [format "floorplan: die %.3f x %.3f um, %d tiles" $width $height [llength $tiles]]
 
 # memories
 # the north row is spread over the span of the south row, so that the decision memories of
