@@ -158,8 +158,16 @@ foreach inst $tiles {
 }
 
 # tile row
+# the first channel runs from the easternmost cell of the top region to tile 0
 if {[llength $tiles] > 0} {
-    set previous_x $region_east
+    set first [[[lindex $tiles 0] getBBox] xMin]
+    set previous_x 0
+    foreach inst $cells {
+        set box [$inst getBBox]
+        if {[$box xMax] <= $first} {
+            set previous_x [expr {max($previous_x, [um [$box xMax]])}]
+        }
+    }
     set bottom [[[lindex $tiles 0] getBBox] yMin]
     foreach inst $tiles {
         set box [$inst getBBox]
