@@ -174,7 +174,7 @@ module mlsd_top (
     .scan_en         (scan_en),
     .tap_valid       (tap_valid),
     .tap_word        (tap_word),
-    .tap_data        (tap_data),
+    .tap_data        (tap_data[59:0]),
     .block_arrived   (block_arrived),
     .shift           (shift),
     .taps_stored     (taps_stored),

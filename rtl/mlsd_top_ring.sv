@@ -107,12 +107,16 @@ module mlsd_top_ring (
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
       status_acknowledge <= 1'b0;
-      status_copy <= '0;
     end else begin
       status_acknowledge <= status_request_sync;
-      if (status_request_sync && !status_acknowledge) begin
-        status_copy <= status_data;
-      end
+    end
+  end
+
+  // the copy outlives both resets, so a status read after a ring reset
+  // still sees the core's counts
+  always_ff @(posedge ring_clk) begin
+    if (status_request_sync && !status_acknowledge) begin
+      status_copy <= status_data;
     end
   end
 

@@ -5,7 +5,7 @@ module mlsd_top_tap_stage (
 
   input  logic         tap_valid,
   input  logic [1:0]   tap_word,
-  input  logic [63:0]  tap_data,
+  input  logic [59:0]  tap_data,
 
   input  logic         block_arrived,
   input  logic [3:0]   shift,
@@ -35,9 +35,11 @@ module mlsd_top_tap_stage (
   logic [1:0]  tap_word_q;
   logic [59:0] tap_data_q;
 
-  logic [2:0]       staged_clk;
-  logic [2:0][59:0] staged;
-  logic [2:0]       present;
+  logic [2:0]  staged_clk;
+  logic [59:0] staged0;
+  logic [59:0] staged1;
+  logic [59:0] staged2;
+  logic [2:0]  present;
   logic             set_end;
   logic             commit;
 
@@ -61,7 +63,7 @@ module mlsd_top_tap_stage (
   // port registers
   always_ff @(posedge clk) begin
     tap_word_q <= tap_word;
-    tap_data_q <= tap_data[59:0];
+    tap_data_q <= tap_data;
     if (rst) begin
       tap_valid_q <= 1'b0;
     end else begin
@@ -70,17 +72,37 @@ module mlsd_top_tap_stage (
   end
 
   // staging words 0 to 2
-  for (genvar word = 0; word < 3; word++) begin : g_staged
-    mlsd_clock_gate u_gate (
-      .clk       (clk),
-      .enable    ((tap_valid_q && (tap_word_q == word)) || rst),
-      .scan_en   (scan_en),
-      .gated_clk (staged_clk[word])
-    );
+  mlsd_clock_gate u_staged0_gate (
+    .clk       (clk),
+    .enable    ((tap_valid_q && (tap_word_q == 2'd0)) || rst),
+    .scan_en   (scan_en),
+    .gated_clk (staged_clk[0])
+  );
 
-    always_ff @(posedge staged_clk[word]) begin
-      staged[word] <= tap_data_q[59:0];
-    end
+  mlsd_clock_gate u_staged1_gate (
+    .clk       (clk),
+    .enable    ((tap_valid_q && (tap_word_q == 2'd1)) || rst),
+    .scan_en   (scan_en),
+    .gated_clk (staged_clk[1])
+  );
+
+  mlsd_clock_gate u_staged2_gate (
+    .clk       (clk),
+    .enable    ((tap_valid_q && (tap_word_q == 2'd2)) || rst),
+    .scan_en   (scan_en),
+    .gated_clk (staged_clk[2])
+  );
+
+  always_ff @(posedge staged_clk[0]) begin
+    staged0 <= tap_data_q;
+  end
+
+  always_ff @(posedge staged_clk[1]) begin
+    staged1 <= tap_data_q;
+  end
+
+  always_ff @(posedge staged_clk[2]) begin
+    staged2 <= tap_data_q;
   end
 
   // presence mask and commit
@@ -115,7 +137,7 @@ module mlsd_top_tap_stage (
     if (rst) begin
       current <= '0;
     end else begin
-      current <= {tap_data_q[59:0], staged[2], staged[1], staged[0]};
+      current <= {tap_data_q, staged2, staged1, staged0};
     end
   end
 
