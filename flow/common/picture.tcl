@@ -5,7 +5,7 @@ foreach lef $::env(SC_LEFS) {
 read_def $::env(DEF)
 
 # cells and signal wires, with the supply nets dimmed out
-save_image -width 1200 \
+save_image -width 800 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {Layers/M1 false} \

@@ -7,6 +7,7 @@ open_stage stitch
 estimate_parasitics -placement
 buffer_ports
 repair_design
+repair_timing -setup
 
 # legal placement
 detailed_placement
