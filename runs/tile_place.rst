@@ -30,7 +30,7 @@ Setup repair
 ============
 
 Without setup repair before legalization, 12 endpoints missed. The worst path ran from
-the field history into a level register, through 32 cells, and its
+the field history into a level register, through 27 cells, and its
 last inverter drove a long wire::
 
     1    6.0   76.3   39.1  923.4 ^ _33409_/Y (INVx1_ASAP7_75t_L)
