@@ -1,13 +1,13 @@
 module mlsd_tile
   import mlsd_pkg::*;
 (
-  input  logic        clk,
-  input  logic        scan_en,
-  input  logic [1:0]  scan_in,
-  output logic [1:0]  scan_out,
+  input  logic       clk,
+  input  logic       scan_en,
+  input  logic [1:0] scan_in,
+  output logic [1:0] scan_out,
 
-  input  logic        w_rst_n,
-  output logic        e_rst_n,
+  input  logic w_rst_n,
+  output logic e_rst_n,
 
   input  logic [63:0] w_smp_data,
   input  logic [7:0]  w_smp_sel,
@@ -100,7 +100,9 @@ module mlsd_tile
   );
 
   // tap sets
-  logic [1:0][STATES-1:0][BASE_WIDTH-1:0] tap_base;
+  logic [1:0][BASE_WIDTH-1:0]             tap_base;
+  logic [1:0][TAP_WIDTH-1:0]              tap_trellis_single;
+  logic [1:0][TRIPLE_WIDTH-1:0]           tap_trellis_triple;
   logic [1:0][SPAN-1:0][TAP_WIDTH-1:0]    tap_single;
   logic [1:0][SPAN-1:0][TRIPLE_WIDTH-1:0] tap_triple;
   logic [1:0][TAP_WIDTH-1:0]              tap_current_single;
@@ -108,60 +110,62 @@ module mlsd_tile
   logic [SHIFT_WIDTH-1:0]                 tap_shift;
 
   mlsd_tile_taps u_taps (
-    .clk              (clk),
-    .rst              (rst),
-    .scan_en          (scan_en),
-    .take             (tap_take),
-    .word             (e_tap_word),
-    .slot             (e_tap_slot),
-    .data             (e_tap_data),
-    .copy             (copy),
-    .copy_slot        (pending_slot),
-    .read_select      (head),
-    .read_base        (tap_base),
-    .read_single      (tap_single),
-    .read_triple      (tap_triple),
+    .clk                (clk),
+    .rst                (rst),
+    .scan_en            (scan_en),
+    .take               (tap_take),
+    .word               (e_tap_word),
+    .slot               (e_tap_slot),
+    .data               (e_tap_data),
+    .copy               (copy),
+    .copy_slot          (pending_slot),
+    .read_select        (head),
+    .read_base          (tap_base),
+    .read_trellis_single(tap_trellis_single),
+    .read_trellis_triple(tap_trellis_triple),
+    .read_single        (tap_single),
+    .read_triple        (tap_triple),
     .read_current_single(tap_current_single),
     .read_current_triple(tap_current_triple),
-    .read_shift       (tap_shift)
+    .read_shift         (tap_shift)
   );
 
   // recursion ring
-  logic                                                 state_valid;
-  logic [STEP_WIDTH-1:0]                                state_step;
-  logic [1:0]                                           state_position;
-  logic [STATES-1:0][HISTORY-1:0][1:0]                     state_history;
-  logic [STATES-1:0][METRIC_WIDTH-1:0]                  state_metric;
-  logic [STATES-1:0][1:0]                               state_decision;
+  logic                                state_valid;
+  logic [STEP_WIDTH-1:0]               state_step;
+  logic [1:0]                          state_position;
+  logic [STATES-1:0][HISTORY-1:0][1:0] state_history;
+  logic [STATES-1:0][METRIC_WIDTH-1:0] state_metric;
+  logic [STATES-1:0][1:0]              state_decision;
 
-  logic                                                 field_valid;
-  logic [STEP_WIDTH-1:0]                                field_step;
-  logic [1:0]                                           field_position;
-  logic [STATES-1:0][HISTORY-1:0][1:0]                     field_history;
-  logic [STATES-1:0][METRIC_WIDTH-1:0]                  field_metric;
-  logic [1:0][STATES-1:0][PARTIAL_WIDTH-1:0]            field_partial;
-  logic [1:0][STATES-1:0][BASE_WIDTH-1:0]               field_base;
-  logic [1:0][TAP_WIDTH-1:0]                            field_current_single;
-  logic [1:0][TRIPLE_WIDTH-1:0]                         field_current_triple;
-  logic [SHIFT_WIDTH-1:0]                               field_shift;
+  logic                                      field_valid;
+  logic [STEP_WIDTH-1:0]                     field_step;
+  logic [1:0]                                field_position;
+  logic [STATES-1:0][HISTORY-1:0][1:0]       field_history;
+  logic [STATES-1:0][METRIC_WIDTH-1:0]       field_metric;
+  logic [1:0][STATES-1:0][PARTIAL_WIDTH-1:0] field_partial;
+  logic [1:0][STATES-1:0][BASE_WIDTH-1:0]    field_base;
+  logic [1:0][TAP_WIDTH-1:0]                 field_current_single;
+  logic [1:0][TRIPLE_WIDTH-1:0]              field_current_triple;
+  logic [SHIFT_WIDTH-1:0]                    field_shift;
 
-  logic                                                 level_valid;
-  logic [STEP_WIDTH-1:0]                                level_step;
-  logic [1:0]                                           level_position;
-  logic [STATES-1:0][HISTORY-1:0][1:0]                     level_history;
-  logic [STATES-1:0][METRIC_WIDTH-1:0]                  level_metric;
-  logic [1:0][STATES-1:0][STATES-1:0][LEVEL_WIDTH-1:0]  level_level;
-  logic [SAMPLE_WIDTH-1:0]                              level_sample;
+  logic                                                level_valid;
+  logic [STEP_WIDTH-1:0]                               level_step;
+  logic [1:0]                                          level_position;
+  logic [STATES-1:0][HISTORY-1:0][1:0]                 level_history;
+  logic [STATES-1:0][METRIC_WIDTH-1:0]                 level_metric;
+  logic [1:0][STATES-1:0][STATES-1:0][LEVEL_WIDTH-1:0] level_level;
+  logic [SAMPLE_WIDTH-1:0]                             level_sample;
 
-  logic                                                 energy_valid;
-  logic [STEP_WIDTH-1:0]                                energy_step;
-  logic [1:0]                                           energy_position;
-  logic [STATES-1:0][HISTORY-1:0][1:0]                     energy_history;
-  logic [STATES-1:0][METRIC_WIDTH-1:0]                  energy_metric;
-  logic [5:0][METRIC_WIDTH-1:0]                         energy_difference;
-  logic [STATES-1:0][STATES-1:0][RESIDUAL_WIDTH-1:0]    energy_residual;
+  logic                                              energy_valid;
+  logic [STEP_WIDTH-1:0]                             energy_step;
+  logic [1:0]                                        energy_position;
+  logic [STATES-1:0][HISTORY-1:0][1:0]               energy_history;
+  logic [STATES-1:0][METRIC_WIDTH-1:0]               energy_metric;
+  logic [5:0][METRIC_WIDTH-1:0]                      energy_difference;
+  logic [STATES-1:0][STATES-1:0][RESIDUAL_WIDTH-1:0] energy_residual;
 
-  logic [1:0]            start_position;
+  logic [1:0]              start_position;
   logic [SAMPLE_WIDTH-1:0] sample;
 
   mlsd_tile_samples u_samples (
@@ -181,55 +185,57 @@ module mlsd_tile
   );
 
   mlsd_tile_field u_field (
-    .clk             (clk),
-    .rst             (rst),
-    .start           (start),
-    .start_position  (start_position),
-    .state_valid     (state_valid),
-    .state_step      (state_step),
-    .state_position  (state_position),
-    .state_decision  (state_decision),
-    .state_history   (state_history),
-    .state_metric    (state_metric),
-    .tap_base        (tap_base),
-    .tap_single      (tap_single),
-    .tap_triple      (tap_triple),
+    .clk               (clk),
+    .rst               (rst),
+    .start             (start),
+    .start_position    (start_position),
+    .state_valid       (state_valid),
+    .state_step        (state_step),
+    .state_position    (state_position),
+    .state_decision    (state_decision),
+    .state_history     (state_history),
+    .state_metric      (state_metric),
+    .tap_base          (tap_base),
+    .tap_trellis_single(tap_trellis_single),
+    .tap_trellis_triple(tap_trellis_triple),
+    .tap_single        (tap_single),
+    .tap_triple        (tap_triple),
     .tap_current_single(tap_current_single),
     .tap_current_triple(tap_current_triple),
-    .tap_shift       (tap_shift),
-    .valid           (field_valid),
-    .step            (field_step),
-    .position        (field_position),
-    .history         (field_history),
-    .metric          (field_metric),
-    .partial         (field_partial),
-    .base            (field_base),
+    .tap_shift         (tap_shift),
+    .valid             (field_valid),
+    .step              (field_step),
+    .position          (field_position),
+    .history           (field_history),
+    .metric            (field_metric),
+    .partial           (field_partial),
+    .base              (field_base),
     .current_single    (field_current_single),
     .current_triple    (field_current_triple),
-    .shift           (field_shift)
+    .shift             (field_shift)
   );
 
   mlsd_tile_level u_level (
-    .clk            (clk),
-    .rst            (rst),
-    .in_valid       (field_valid),
-    .in_step        (field_step),
-    .in_position    (field_position),
-    .in_history     (field_history),
-    .in_metric      (field_metric),
-    .in_partial     (field_partial),
-    .in_base        (field_base),
+    .clk              (clk),
+    .rst              (rst),
+    .in_valid         (field_valid),
+    .in_step          (field_step),
+    .in_position      (field_position),
+    .in_history       (field_history),
+    .in_metric        (field_metric),
+    .in_partial       (field_partial),
+    .in_base          (field_base),
     .in_current_single(field_current_single),
     .in_current_triple(field_current_triple),
-    .in_shift       (field_shift),
-    .in_sample      (sample),
-    .valid          (level_valid),
-    .step           (level_step),
-    .position       (level_position),
-    .history        (level_history),
-    .metric         (level_metric),
-    .level          (level_level),
-    .sample         (level_sample)
+    .in_shift         (field_shift),
+    .in_sample        (sample),
+    .valid            (level_valid),
+    .step             (level_step),
+    .position         (level_position),
+    .history          (level_history),
+    .metric           (level_metric),
+    .level            (level_level),
+    .sample           (level_sample)
   );
 
   mlsd_tile_energy u_energy (

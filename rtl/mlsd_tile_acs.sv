@@ -8,17 +8,17 @@ module mlsd_tile_acs
   input  logic                                              in_valid,
   input  logic [STEP_WIDTH-1:0]                             in_step,
   input  logic [1:0]                                        in_position,
-  input  logic [STATES-1:0][HISTORY-1:0][1:0]                  in_history,
+  input  logic [STATES-1:0][HISTORY-1:0][1:0]               in_history,
   input  logic [STATES-1:0][METRIC_WIDTH-1:0]               in_metric,
   input  logic [5:0][METRIC_WIDTH-1:0]                      in_difference,
   input  logic [STATES-1:0][STATES-1:0][RESIDUAL_WIDTH-1:0] in_residual,
 
-  output logic                                              valid,
-  output logic [STEP_WIDTH-1:0]                             step,
-  output logic [1:0]                                        position,
-  output logic [STATES-1:0][HISTORY-1:0][1:0]                  history,
-  output logic [STATES-1:0][METRIC_WIDTH-1:0]               metric,
-  output logic [STATES-1:0][1:0]                            decision
+  output logic                                valid,
+  output logic [STEP_WIDTH-1:0]               step,
+  output logic [1:0]                          position,
+  output logic [STATES-1:0][HISTORY-1:0][1:0] history,
+  output logic [STATES-1:0][METRIC_WIDTH-1:0] metric,
+  output logic [STATES-1:0][1:0]              decision
 );
 
   logic [STATES-1:0][METRIC_WIDTH-1:0] next_metric;
@@ -29,11 +29,11 @@ module mlsd_tile_acs
   // set, which is written as pm[i] - pm[j] + f[i] + ~f[j] + n[i] + !n[j]. All six pairs are
   // compared at once, and the tournament only selects among them.
   function automatic logic precedes(
-    input logic [METRIC_WIDTH-1:0] difference,
-    input logic [BRANCH_WIDTH-1:0] magnitude_i,
-    input logic                    negative_i,
-    input logic [BRANCH_WIDTH-1:0] magnitude_j,
-    input logic                    negative_j
+    input  logic [METRIC_WIDTH-1:0] difference,
+    input  logic [BRANCH_WIDTH-1:0] magnitude_i,
+    input  logic                    negative_i,
+    input  logic [BRANCH_WIDTH-1:0] magnitude_j,
+    input  logic                    negative_j
   );
     logic [METRIC_WIDTH-1:0] total;
     total = difference + METRIC_WIDTH'(magnitude_i) + ~METRIC_WIDTH'(magnitude_j)
@@ -46,15 +46,15 @@ module mlsd_tile_acs
       logic [STATES-1:0][BRANCH_WIDTH-1:0] magnitude;
       logic [STATES-1:0]                   negative;
       logic [STATES-1:0][METRIC_WIDTH-1:0] candidate;
-      logic less_10;
-      logic less_32;
-      logic less_20;
-      logic less_30;
-      logic less_21;
-      logic less_31;
-      logic [1:0] low;
-      logic [1:0] high;
-      logic high_wins;
+      logic                                less_10;
+      logic                                less_32;
+      logic                                less_20;
+      logic                                less_30;
+      logic                                less_21;
+      logic                                less_31;
+      logic [1:0]                          low;
+      logic [1:0]                          high;
+      logic                                high_wins;
 
       // candidates
       for (int s = 0; s < STATES; s++) begin

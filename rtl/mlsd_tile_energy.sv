@@ -4,20 +4,20 @@ module mlsd_tile_energy
   input  logic clk,
   input  logic rst,
 
-  input  logic                                      in_valid,
-  input  logic [STEP_WIDTH-1:0]                     in_step,
-  input  logic [1:0]                                in_position,
-  input  logic [STATES-1:0][HISTORY-1:0][1:0]          in_history,
-  input  logic [STATES-1:0][METRIC_WIDTH-1:0]       in_metric,
+  input  logic                                                in_valid,
+  input  logic [STEP_WIDTH-1:0]                               in_step,
+  input  logic [1:0]                                          in_position,
+  input  logic [STATES-1:0][HISTORY-1:0][1:0]                 in_history,
+  input  logic [STATES-1:0][METRIC_WIDTH-1:0]                 in_metric,
   input  logic [1:0][STATES-1:0][STATES-1:0][LEVEL_WIDTH-1:0] in_level,
-  input  logic [SAMPLE_WIDTH-1:0]                   in_sample,
+  input  logic [SAMPLE_WIDTH-1:0]                             in_sample,
 
-  output logic                                      valid,
-  output logic [STEP_WIDTH-1:0]                     step,
-  output logic [1:0]                                position,
-  output logic [STATES-1:0][HISTORY-1:0][1:0]          history,
-  output logic [STATES-1:0][METRIC_WIDTH-1:0]       metric,
-  output logic [5:0][METRIC_WIDTH-1:0]              difference,
+  output logic                                              valid,
+  output logic [STEP_WIDTH-1:0]                             step,
+  output logic [1:0]                                        position,
+  output logic [STATES-1:0][HISTORY-1:0][1:0]               history,
+  output logic [STATES-1:0][METRIC_WIDTH-1:0]               metric,
+  output logic [5:0][METRIC_WIDTH-1:0]                      difference,
   output logic [STATES-1:0][STATES-1:0][RESIDUAL_WIDTH-1:0] residual
 );
 
@@ -35,7 +35,7 @@ module mlsd_tile_energy
         sum = -(ENERGY_WIDTH + 1)'({in_sample, 8'h00});
         for (int c = 0; c < 2; c++) begin
           logic [LEVEL_WIDTH-1:0] level;
-          logic [7:0] v;
+          logic [7:0]             v;
           level = in_level[c][s][a];
           v = level[7:0];
           sum = sum + (level[8] ? (ENERGY_WIDTH + 1)'({v, 1'b1}) : '0);

@@ -1,44 +1,47 @@
 module mlsd_tile_field
   import mlsd_pkg::*;
 (
-  input  logic clk,
-  input  logic rst,
-  input  logic start,
+  input  logic       clk,
+  input  logic       rst,
+  input  logic       start,
   input  logic [1:0] start_position,
 
-  input  logic                                       state_valid,
-  input  logic [STEP_WIDTH-1:0]                      state_step,
-  input  logic [1:0]                                 state_position,
-  input  logic [STATES-1:0][1:0]                     state_decision,
-  input  logic [STATES-1:0][HISTORY-1:0][1:0]           state_history,
-  input  logic [STATES-1:0][METRIC_WIDTH-1:0]        state_metric,
+  input  logic                                state_valid,
+  input  logic [STEP_WIDTH-1:0]               state_step,
+  input  logic [1:0]                          state_position,
+  input  logic [STATES-1:0][1:0]              state_decision,
+  input  logic [STATES-1:0][HISTORY-1:0][1:0] state_history,
+  input  logic [STATES-1:0][METRIC_WIDTH-1:0] state_metric,
 
-  input  logic [1:0][STATES-1:0][BASE_WIDTH-1:0]     tap_base,
-  input  logic [1:0][SPAN-1:0][TAP_WIDTH-1:0]        tap_single,
-  input  logic [1:0][SPAN-1:0][TRIPLE_WIDTH-1:0]     tap_triple,
-  input  logic [1:0][TAP_WIDTH-1:0]                  tap_current_single,
-  input  logic [1:0][TRIPLE_WIDTH-1:0]               tap_current_triple,
-  input  logic [SHIFT_WIDTH-1:0]                     tap_shift,
+  input  logic [1:0][BASE_WIDTH-1:0]             tap_base,
+  input  logic [1:0][TAP_WIDTH-1:0]              tap_trellis_single,
+  input  logic [1:0][TRIPLE_WIDTH-1:0]           tap_trellis_triple,
+  input  logic [1:0][SPAN-1:0][TAP_WIDTH-1:0]    tap_single,
+  input  logic [1:0][SPAN-1:0][TRIPLE_WIDTH-1:0] tap_triple,
+  input  logic [1:0][TAP_WIDTH-1:0]              tap_current_single,
+  input  logic [1:0][TRIPLE_WIDTH-1:0]           tap_current_triple,
+  input  logic [SHIFT_WIDTH-1:0]                 tap_shift,
 
-  output logic                                       valid,
-  output logic [STEP_WIDTH-1:0]                      step,
-  output logic [1:0]                                 position,
-  output logic [STATES-1:0][HISTORY-1:0][1:0]           history,
-  output logic [STATES-1:0][METRIC_WIDTH-1:0]        metric,
-  output logic [1:0][STATES-1:0][PARTIAL_WIDTH-1:0]  partial,
-  output logic [1:0][STATES-1:0][BASE_WIDTH-1:0]     base,
-  output logic [1:0][TAP_WIDTH-1:0]                  current_single,
-  output logic [1:0][TRIPLE_WIDTH-1:0]               current_triple,
-  output logic [SHIFT_WIDTH-1:0]                     shift
+  output logic                                      valid,
+  output logic [STEP_WIDTH-1:0]                     step,
+  output logic [1:0]                                position,
+  output logic [STATES-1:0][HISTORY-1:0][1:0]       history,
+  output logic [STATES-1:0][METRIC_WIDTH-1:0]       metric,
+  output logic [1:0][STATES-1:0][PARTIAL_WIDTH-1:0] partial,
+  output logic [1:0][STATES-1:0][BASE_WIDTH-1:0]    base,
+  output logic [1:0][TAP_WIDTH-1:0]                 current_single,
+  output logic [1:0][TRIPLE_WIDTH-1:0]              current_triple,
+  output logic [SHIFT_WIDTH-1:0]                    shift
 );
 
   logic                                      next_valid;
   logic [STEP_WIDTH-1:0]                     next_step;
   logic [1:0]                                next_position;
   logic [STATES-1:0][1:0]                    next_decision;
-  logic [STATES-1:0][HISTORY-1:0][1:0]          next_history;
+  logic [STATES-1:0][HISTORY-1:0][1:0]       next_history;
   logic [STATES-1:0][METRIC_WIDTH-1:0]       next_metric;
   logic [1:0][STATES-1:0][PARTIAL_WIDTH-1:0] next_partial;
+  logic [1:0][STATES-1:0][BASE_WIDTH-1:0]    next_base;
 
   // step control
   always_comb begin
@@ -74,7 +77,7 @@ module mlsd_tile_field
         logic signed [PARTIAL_WIDTH-1:0] sum;
         sum = '0;
         for (int i = 0; i < SPAN; i++) begin
-          logic [1:0] symbol;
+          logic [1:0]                      symbol;
           logic signed [PARTIAL_WIDTH-1:0] single;
           logic signed [PARTIAL_WIDTH-1:0] triple;
           logic signed [PARTIAL_WIDTH-1:0] multiple;
@@ -94,6 +97,20 @@ module mlsd_tile_field
     end
   end
 
+  // bases c + x(s) h1 - 3 (h2 + .. + h(SPAN+1)) of the four states
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      logic signed [BASE_WIDTH-1:0] single;
+      logic signed [BASE_WIDTH-1:0] triple;
+      single = BASE_WIDTH'($signed(tap_trellis_single[c]));
+      triple = BASE_WIDTH'($signed(tap_trellis_triple[c]));
+      next_base[c][0] = tap_base[c] - triple;
+      next_base[c][1] = tap_base[c] - single;
+      next_base[c][2] = tap_base[c] + single;
+      next_base[c][3] = tap_base[c] + triple;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       valid <= 1'b0;
@@ -105,7 +122,7 @@ module mlsd_tile_field
     history <= next_history;
     metric <= next_metric;
     partial <= next_partial;
-    base <= tap_base;
+    base <= next_base;
     current_single <= tap_current_single;
     current_triple <= tap_current_triple;
     shift <= tap_shift;

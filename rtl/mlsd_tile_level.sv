@@ -7,7 +7,7 @@ module mlsd_tile_level
   input  logic                                      in_valid,
   input  logic [STEP_WIDTH-1:0]                     in_step,
   input  logic [1:0]                                in_position,
-  input  logic [STATES-1:0][HISTORY-1:0][1:0]          in_history,
+  input  logic [STATES-1:0][HISTORY-1:0][1:0]       in_history,
   input  logic [STATES-1:0][METRIC_WIDTH-1:0]       in_metric,
   input  logic [1:0][STATES-1:0][PARTIAL_WIDTH-1:0] in_partial,
   input  logic [1:0][STATES-1:0][BASE_WIDTH-1:0]    in_base,
@@ -16,13 +16,13 @@ module mlsd_tile_level
   input  logic [SHIFT_WIDTH-1:0]                    in_shift,
   input  logic [SAMPLE_WIDTH-1:0]                   in_sample,
 
-  output logic                                      valid,
-  output logic [STEP_WIDTH-1:0]                     step,
-  output logic [1:0]                                position,
-  output logic [STATES-1:0][HISTORY-1:0][1:0]          history,
-  output logic [STATES-1:0][METRIC_WIDTH-1:0]       metric,
+  output logic                                                valid,
+  output logic [STEP_WIDTH-1:0]                               step,
+  output logic [1:0]                                          position,
+  output logic [STATES-1:0][HISTORY-1:0][1:0]                 history,
+  output logic [STATES-1:0][METRIC_WIDTH-1:0]                 metric,
   output logic [1:0][STATES-1:0][STATES-1:0][LEVEL_WIDTH-1:0] level,
-  output logic [SAMPLE_WIDTH-1:0]                   sample
+  output logic [SAMPLE_WIDTH-1:0]                             sample
 );
 
   logic [1:0][STATES-1:0][STATES-1:0][LEVEL_WIDTH-1:0] next_level;
@@ -30,22 +30,22 @@ module mlsd_tile_level
   // field sums, shift and saturation
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      logic signed [FIELD_WIDTH-1:0] single;
-      logic signed [FIELD_WIDTH-1:0] triple;
-      single = FIELD_WIDTH'($signed(in_current_single[c]));
-      triple = FIELD_WIDTH'($signed(in_current_triple[c]));
+      logic signed [FIELD_WIDTH-1:0] current [STATES];
+      current[0] = -FIELD_WIDTH'($signed(in_current_triple[c]));
+      current[1] = -FIELD_WIDTH'($signed(in_current_single[c]));
+      current[2] = FIELD_WIDTH'($signed(in_current_single[c]));
+      current[3] = FIELD_WIDTH'($signed(in_current_triple[c]));
       for (int s = 0; s < STATES; s++) begin
-        logic signed [FIELD_WIDTH-1:0] partial;
-        logic signed [FIELD_WIDTH-1:0] field [STATES];
-        partial = FIELD_WIDTH'($signed(in_base[c][s])) + (FIELD_WIDTH'($signed(in_partial[c][in_history[s][0]])) <<< 1);
-        field[0] = partial - triple;
-        field[1] = partial - single;
-        field[2] = partial + single;
-        field[3] = partial + triple;
+        logic signed [FIELD_WIDTH-1:0] base;
+        logic signed [FIELD_WIDTH-1:0] older;
+        base = FIELD_WIDTH'($signed(in_base[c][s]));
+        older = FIELD_WIDTH'($signed(in_partial[c][in_history[s][0]])) <<< 1;
         for (int a = 0; a < STATES; a++) begin
+          logic signed [FIELD_WIDTH-1:0] field;
           logic signed [FIELD_WIDTH-1:0] shifted;
           logic signed [LEVEL_WIDTH-1:0] saturated;
-          shifted = field[a] >>> in_shift;
+          field = base + older + current[a];
+          shifted = field >>> in_shift;
           if (shifted > FIELD_WIDTH'(255)) begin
             saturated = 9'sd255;
           end else if (shifted < -FIELD_WIDTH'(256)) begin

@@ -1,18 +1,18 @@
 module mlsd_tile_samples
   import mlsd_pkg::*;
 (
-  input  logic                  clk,
-  input  logic                  rst,
-  input  logic                  scan_en,
-  input  logic                  take,
-  input  logic                  first,
-  input  logic [SLOT_WIDTH-1:0] slot,
-  input  logic [WORD_WIDTH-1:0] data,
-  input  logic [SLOTS-1:0]      base_select,
-  output logic [1:0]            base_position,
-  input  logic [SLOTS-1:0]      read_select,
-  input  logic [1:0]            read_position,
-  input  logic [2:0]            read_byte,
+  input  logic                    clk,
+  input  logic                    rst,
+  input  logic                    scan_en,
+  input  logic                    take,
+  input  logic                    first,
+  input  logic [SLOT_WIDTH-1:0]   slot,
+  input  logic [WORD_WIDTH-1:0]   data,
+  input  logic [SLOTS-1:0]        base_select,
+  output logic [1:0]              base_position,
+  input  logic [SLOTS-1:0]        read_select,
+  input  logic [1:0]              read_position,
+  input  logic [2:0]              read_byte,
   output logic [SAMPLE_WIDTH-1:0] sample
 );
 
@@ -39,7 +39,7 @@ module mlsd_tile_samples
     end
 
     for (genvar p = 0; p < 3; p++) begin : g_word
-      logic gated_clk;
+      logic                  gated_clk;
       logic [WORD_WIDTH-1:0] word;
 
       mlsd_clock_gate u_gate (

@@ -12,7 +12,9 @@ module mlsd_tile_taps
   input  logic [SLOT_WIDTH-1:0] copy_slot,
 
   input  logic [SLOTS-1:0]                       read_select,
-  output logic [1:0][STATES-1:0][BASE_WIDTH-1:0] read_base,
+  output logic [1:0][BASE_WIDTH-1:0]             read_base,
+  output logic [1:0][TAP_WIDTH-1:0]              read_trellis_single,
+  output logic [1:0][TRIPLE_WIDTH-1:0]           read_trellis_triple,
   output logic [1:0][SPAN-1:0][TAP_WIDTH-1:0]    read_single,
   output logic [1:0][SPAN-1:0][TRIPLE_WIDTH-1:0] read_triple,
   output logic [1:0][TAP_WIDTH-1:0]              read_current_single,
@@ -26,7 +28,7 @@ module mlsd_tile_taps
 
   // shadow set
   for (genvar q = 0; q < TAP_WORDS; q++) begin : g_shadow
-    logic gated_clk;
+    logic        gated_clk;
     logic [59:0] values;
 
     mlsd_clock_gate u_gate (
@@ -56,7 +58,9 @@ module mlsd_tile_taps
   end
 
   // derived values of the shadow
-  logic [1:0][STATES-1:0][BASE_WIDTH-1:0] next_base;
+  logic [1:0][BASE_WIDTH-1:0]             next_base;
+  logic [1:0][TAP_WIDTH-1:0]              next_trellis_single;
+  logic [1:0][TRIPLE_WIDTH-1:0]           next_trellis_triple;
   logic [1:0][TAP_WIDTH-1:0]              next_current_single;
   logic [1:0][TRIPLE_WIDTH-1:0]           next_current_triple;
   logic [1:0][SPAN-1:0][TAP_WIDTH-1:0]    next_single;
@@ -73,22 +77,19 @@ module mlsd_tile_taps
   endfunction
 
   // The older taps enter the field as 2 m - 3 h with m in {0, h, 2h, 3h}, so the
-  // bases take c + x(s) h1 - 3 (h2 + .. + h(SPAN+1)) and the sums need no negation.
+  // base takes c - 3 (h2 + .. + h(SPAN+1)) and the sums need no negation.
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       logic signed [BASE_WIDTH-1:0] common;
-      logic signed [BASE_WIDTH-1:0] trellis;
       common = BASE_WIDTH'(value(0, c));
       for (int i = 0; i < SPAN; i++) begin
         logic signed [BASE_WIDTH-1:0] tap;
         tap = BASE_WIDTH'(value(i + 3, c));
         common = common - tap - (tap <<< 1);
       end
-      trellis = BASE_WIDTH'(value(2, c));
-      next_base[c][0] = common - BASE_WIDTH'(times_three(value(2, c)));
-      next_base[c][1] = common - trellis;
-      next_base[c][2] = common + trellis;
-      next_base[c][3] = common + BASE_WIDTH'(times_three(value(2, c)));
+      next_base[c] = common;
+      next_trellis_single[c] = value(2, c);
+      next_trellis_triple[c] = times_three(value(2, c));
       next_current_single[c] = value(1, c);
       next_current_triple[c] = times_three(value(1, c));
       for (int i = 0; i < SPAN; i++) begin
@@ -99,7 +100,9 @@ module mlsd_tile_taps
   end
 
   // active sets
-  logic [1:0][STATES-1:0][BASE_WIDTH-1:0] active_base [SLOTS];
+  logic [1:0][BASE_WIDTH-1:0]             active_base [SLOTS];
+  logic [1:0][TAP_WIDTH-1:0]              active_trellis_single [SLOTS];
+  logic [1:0][TRIPLE_WIDTH-1:0]           active_trellis_triple [SLOTS];
   logic [1:0][SPAN-1:0][TAP_WIDTH-1:0]    active_single [SLOTS];
   logic [1:0][SPAN-1:0][TRIPLE_WIDTH-1:0] active_triple [SLOTS];
   logic [1:0][TAP_WIDTH-1:0]              active_current_single [SLOTS];
@@ -116,7 +119,9 @@ module mlsd_tile_taps
       .gated_clk(gated_clk)
     );
 
-    logic [1:0][STATES-1:0][BASE_WIDTH-1:0] slot_base;
+    logic [1:0][BASE_WIDTH-1:0]             slot_base;
+    logic [1:0][TAP_WIDTH-1:0]              slot_trellis_single;
+    logic [1:0][TRIPLE_WIDTH-1:0]           slot_trellis_triple;
     logic [1:0][SPAN-1:0][TAP_WIDTH-1:0]    slot_single;
     logic [1:0][SPAN-1:0][TRIPLE_WIDTH-1:0] slot_triple;
     logic [1:0][TAP_WIDTH-1:0]              slot_current_single;
@@ -125,6 +130,8 @@ module mlsd_tile_taps
 
     always_ff @(posedge gated_clk) begin
       slot_base <= next_base;
+      slot_trellis_single <= next_trellis_single;
+      slot_trellis_triple <= next_trellis_triple;
       slot_single <= next_single;
       slot_triple <= next_triple;
       slot_current_single <= next_current_single;
@@ -133,6 +140,8 @@ module mlsd_tile_taps
     end
 
     assign active_base[j] = slot_base;
+    assign active_trellis_single[j] = slot_trellis_single;
+    assign active_trellis_triple[j] = slot_trellis_triple;
     assign active_single[j] = slot_single;
     assign active_triple[j] = slot_triple;
     assign active_current_single[j] = slot_current_single;
@@ -143,6 +152,8 @@ module mlsd_tile_taps
   // read port
   always_comb begin
     read_base = '0;
+    read_trellis_single = '0;
+    read_trellis_triple = '0;
     read_single = '0;
     read_triple = '0;
     read_current_single = '0;
@@ -151,6 +162,8 @@ module mlsd_tile_taps
     for (int j = 0; j < SLOTS; j++) begin
       if (read_select[j]) begin
         read_base = read_base | active_base[j];
+        read_trellis_single = read_trellis_single | active_trellis_single[j];
+        read_trellis_triple = read_trellis_triple | active_trellis_triple[j];
         read_single = read_single | active_single[j];
         read_triple = read_triple | active_triple[j];
         read_current_single = read_current_single | active_current_single[j];
