@@ -4,9 +4,7 @@ TILE_JSON := designs/$(TILE).json
 TILE_SDC  := constraints/$(TILE).sdc
 TILE_FLOW := flow/tile
 
-# units of the tile that its description does not list yet are taken by name
 TILE_RTL  := $(call design_files,$(TILE_JSON),files)
-TILE_RTL  += $(filter-out $(TILE_RTL),$(wildcard rtl/mlsd_tile_*.sv))
 
 TILE_NETLIST := $(TILE_DIR)/synth/$(TILE).v
 
