@@ -78,7 +78,6 @@ module mlsd_top_ring (
       image_ready <= 1'b0;
       image_request <= 1'b0;
       update_pending <= 1'b0;
-      image_data <= '0;
     end else begin
       if (!image_acknowledge_sync) begin
         image_ready <= 1'b1;
@@ -92,8 +91,16 @@ module mlsd_top_ring (
         image_request <= 1'b0;
       end else if (image_idle && update_pending) begin
         image_request <= 1'b1;
-        image_data <= update;
       end
+    end
+  end
+
+  // held image data
+  // It has no reset, because the core may still be taking it for a few
+  // cycles after a ring reset has dropped the request.
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst && image_idle && update_pending) begin
+      image_data <= update;
     end
   end
 
