@@ -44,7 +44,7 @@ Parameters
 =========  =======  ==========================================================
 Name       Value    Meaning
 =========  =======  ==========================================================
-SPAN       8        taps on a survivor's older decisions (6 to 9 accepted)
+SPAN       9        taps on a survivor's older decisions (6 to 9 accepted)
 TILES      8        tile instances
 SLOTS      4        blocks interleaved in one tile
 BLOCK      256      trellis steps per block
@@ -647,6 +647,23 @@ a block for 1024 cycles. The eight tiles therefore decide
 8 x 192 / 256 = 6 symbols per cycle. The matching input is 6 samples, or 0.75
 words, per cycle, that is 24 new words per block every 32 cycles, and the 32
 slots take one block every 32 cycles. The rate does not depend on ``SPAN``.
+
+Survivor span
+-------------
+
+``SPAN`` sets the size of the tile more than anything else, and the rate does not
+depend on it. The plan estimated 28,000 cells per tile at ``SPAN = 8``. The first
+syntheses of the complete tile at the slow corner gave the counts below, so
+``SPAN = 9`` is the value nearest the estimate and is the one built.
+
+=====  =======  ==========
+SPAN   Cells    Area (um2)
+=====  =======  ==========
+6      21,540   2,783
+7      22,658   2,931
+8      23,388   3,056
+9      24,385   3,193
+=====  =======  ==========
 
 Decision memory port load
 -------------------------

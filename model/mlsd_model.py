@@ -1,6 +1,6 @@
 from collections import namedtuple
 
-SPAN = 8
+SPAN = 9
 SPAN_RANGE = range(6, 10)
 BLOCK = 256
 WARMUP = 32

@@ -1,7 +1,7 @@
 package mlsd_pkg;
 
   // detection
-  localparam int SPAN = 8;
+  localparam int SPAN = 9;
   localparam int STATES = 4;
   localparam int TAPS = SPAN + 2;
   localparam int HISTORY = SPAN - 1;
