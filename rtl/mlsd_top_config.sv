@@ -35,7 +35,7 @@ module mlsd_top_config (
   );
 
   // image from the ring
-  // The block count is read in the cycle after the new shift lands, when it
+  // the block count is read in the cycle after the new shift lands, when it
   // already includes a block that arrived with the old shift.
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -56,7 +56,7 @@ module mlsd_top_config (
   end
 
   // status to the ring
-  // The requester waits for a low acknowledge after reset, because a core
+  // the requester waits for a low acknowledge after reset, because a core
   // reset can cut a transfer that the ring has already answered.
   always_ff @(posedge clk) begin
     if (rst) begin

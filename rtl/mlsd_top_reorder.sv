@@ -68,9 +68,9 @@ module mlsd_top_reorder (
   end
 
   // output, one block per release, one row every four cycles
-  // A block starts at its release from the scheduler, not at its completion,
+  // a block starts at its release from the scheduler, not at its completion,
   // so that the output keeps the period of the input whatever the traceback
-  // stalls were. The completion flag is a cycle old, which is safe because a
+  // stalls were. the completion flag is a cycle old, which is safe because a
   // start never follows a read directly.
   assign out_start = !out_active && !read_command && (released != 6'd0) && block_complete;
   assign out_read = out_start || (out_active && (out_phase == 2'd3));

@@ -96,7 +96,7 @@ module mlsd_top_ring (
   end
 
   // held image data
-  // It has no reset, because the core may still be taking it for a few
+  // it has no reset, because the core may still be taking it for a few
   // cycles after a ring reset has dropped the request.
   always_ff @(posedge ring_clk) begin
     if (!ring_rst && image_idle && update_pending) begin

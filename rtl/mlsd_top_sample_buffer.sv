@@ -96,7 +96,7 @@ module mlsd_top_sample_buffer (
   assign block_arrived = accept && arrival_next;
 
   // hold register
-  // Once a word waits, every following word passes through the hold register
+  // once a word waits, every following word passes through the hold register
   // too, which keeps one write per cycle and never meets the bank being read.
   always_ff @(posedge clk) begin
     if (rst) begin

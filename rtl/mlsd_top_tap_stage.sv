@@ -142,7 +142,7 @@ module mlsd_top_tap_stage (
   end
 
   // pending set of the block that arrives
-  // A commit in the arrival cycle is seen by the next block only, because
+  // a commit in the arrival cycle is seen by the next block only, because
   // the pending register takes the current set from before that edge.
   mlsd_clock_gate u_pending_gate (
     .clk       (clk),
