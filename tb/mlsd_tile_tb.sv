@@ -264,9 +264,13 @@ module mlsd_tile_tb;
   endfunction
 
   function automatic void compute_blocks(input int count);
-    for (int b = 0; b < count; b++)
-      detect_block(block_samples[b], block_taps[b], int'(block_taps[b][63:60]), INIT_SPEC,
-                   block_decisions[b], block_best[b]);
+    decisions_t decisions;
+    int best;
+    for (int b = 0; b < count; b++) begin
+      detect_block(block_samples[b], block_taps[b], int'(block_taps[b][63:60]), INIT_SPEC, decisions, best);
+      block_decisions[b] = decisions;
+      block_best[b] = best;
+    end
   endfunction
 
   // a wrong step-0 state must change at least one decision of the run
