@@ -4,9 +4,11 @@ include tools/tools.mk
 include flow/common/common.mk
 include flow/tile/tile.mk
 -include flow/top/top.mk
+include scripts/ci.mk
 
 .DEFAULT_GOAL := all
 
 .PHONY: all ci
 all: $(ALL_TARGETS)
-ci: $(CI_TARGETS)
+ci:
+	scripts/run_checks.sh $(CI_TARGETS)

@@ -33,6 +33,23 @@ lef = "build/mlsd_tile/views/mlsd_tile.lef"
 gds = "build/mlsd_tile/final/mlsd_tile.gds"
 lib = { slow = "build/mlsd_tile/views/mlsd_tile_SS.lib", typical = "build/mlsd_tile/views/mlsd_tile_TT.lib", fast = "build/mlsd_tile/views/mlsd_tile_FF.lib" }
 
+# scan ports in functional mode: the ring chain runs on ring_clk and the core chains on clk
+[[timing.port]]
+name = "scan_in[19]"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_out[19]"
+modes = ["func"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,0 +1,25 @@
+# checks that continuous integration runs at every landing, through scripts/run_checks.sh
+
+SIGNOFF_RUNS := $(BUILD)/signoff_runs
+
+.PHONY: model-test bench-tile bench-top early-tile early-top
+CI_TARGETS := model-test bench-tile bench-top tile-place tile-check tile-equiv check-floorplan-tile \
+  early-tile top-place check-floorplan-top check-floorplan-case early-top
+
+# reference model and the generated cases
+model-test:
+	python3 -m pytest -q tests/test_model.py
+
+# lock, design description and testbench of each level
+bench-tile:
+	signoff run signoff/mlsd_tile.toml --only lock,design,bench --out $(SIGNOFF_RUNS)/ci_tile_bench
+
+bench-top:
+	signoff run signoff/mlsd_top.toml --only lock,design,bench --out $(SIGNOFF_RUNS)/ci_top_bench
+
+# constraints and taps of each placed level
+early-tile: tile-place
+	signoff run signoff/mlsd_tile.toml --early $(BUILD)/mlsd_tile/place.def --out $(SIGNOFF_RUNS)/ci_tile_early
+
+early-top: top-place
+	signoff run signoff/mlsd_top.toml --early $(BUILD)/mlsd_top/place.def --out $(SIGNOFF_RUNS)/ci_top_early
