@@ -63,6 +63,7 @@ module mlsd_top_decision_lane
   logic [1:0]       fifo_write;
   logic [1:0]       fifo_read;
   logic [2:0]       fifo_count;
+  logic             fifo_filled;
   logic [15:0]      fifo_head;
 
   logic [7:0] step;
@@ -170,7 +171,7 @@ module mlsd_top_decision_lane
   assign decision = step[0] ? fifo_head[15:8] : fifo_head[7:0];
 
   // walk back one step per cycle, stalled while a reorder word waits
-  assign walk = busy && (fifo_count != 3'd0) && !packer_full;
+  assign walk = busy && fifo_filled && !packer_full;
   assign emit = walk && deciding;
   assign pop = walk && !step[0];
 
@@ -183,6 +184,7 @@ module mlsd_top_decision_lane
       fifo_write <= '0;
       fifo_read <= '0;
       fifo_count <= '0;
+      fifo_filled <= 1'b0;
       credit <= '0;
     end else begin
       if (start) begin
@@ -211,6 +213,7 @@ module mlsd_top_decision_lane
         fifo_read <= fifo_read + 2'd1;
       end
       fifo_count <= fifo_count + {2'd0, read_d2} - {2'd0, pop};
+      fifo_filled <= read_d2 || (fifo_count > 3'd1) || ((fifo_count == 3'd1) && !pop);
       credit <= credit + {2'd0, read_issue} - {2'd0, pop};
     end
   end
@@ -243,12 +246,18 @@ module mlsd_top_decision_lane
   always_ff @(posedge clk) begin
     if (rst) begin
       packer_full <= 1'b0;
-      packer_word <= '0;
     end else if (emit && (step[4:0] == 5'd0)) begin
       packer_full <= 1'b1;
-      packer_word <= step[7:5] - 3'd1;
     end else if (reorder_grant) begin
       packer_full <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      packer_word <= 3'd5;
+    end else if (reorder_grant) begin
+      packer_word <= packer_word - 3'd1;
     end
   end
 
