@@ -37,7 +37,10 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=channel"
+      "+test=channel",
+      "+test=random",
+      "+test=noisy +seed=1",
+      "+test=reset +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
