@@ -5,6 +5,7 @@ include flow/common/common.mk
 include flow/tile/tile.mk
 -include flow/top/top.mk
 include scripts/ci.mk
+-include scripts/netlist_sim.mk
 
 .DEFAULT_GOAL := all
 
