@@ -461,9 +461,10 @@ Reset         Minimum low time                             Effect
 rst_n         64 ``clk`` cycles and 6 ``ring_clk`` cycles  the whole core domain and every tile; the
                                                            image returns to its default; the ring and
                                                            its copies of image and status are kept
-ring_rst_n    6 ``ring_clk`` cycles and 4 ``clk`` cycles   the ring chain, update and crossing
-                                                           registers return to defaults; the core's
-                                                           image and the traffic are kept
+ring_rst_n    6 ``ring_clk`` cycles and 4 ``clk`` cycles   the ring chain, the update register and
+                                                           the image request return to defaults; the
+                                                           held image data, the ring's status copy,
+                                                           the core's image and the traffic are kept
 ============  ===========================================  ===========================================
 
 The core reset must clear the reset synchronizer, the nine reset hops to tile 7,
