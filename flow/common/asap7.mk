@@ -7,6 +7,8 @@ VT_NAMES     := RVT LVT SLVT
 
 TECH_LEF     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 SC_LEFS      := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SC_GDS       := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LYT_TEMPLATE := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 asap7_libs = $(foreach vt,$(VT_NAMES),\
   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \

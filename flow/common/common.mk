@@ -3,6 +3,7 @@ FLOW_COMMON    := flow/common
 STAMP          := $(FLOW_COMMON)/stamp.sh
 SDC_HELPER_DIR := /opt/signoff
 OPENROAD       ?= openroad
+KLAYOUT        ?= klayout
 
 include $(FLOW_COMMON)/asap7.mk
 
@@ -22,11 +23,12 @@ FORCE:
 
 .DELETE_ON_ERROR:
 
-# pnr_stage DIR, STAGE, PREVIOUS STAGE, ITS OUTPUT, SCRIPTS: a layout stage whose key
-# chains the previous stage's key with the scripts, so only changed content reruns it
+# pnr_stage DIR, STAGE, PREVIOUS STAGE, ITS OUTPUT, SCRIPTS, SETTINGS: a layout stage
+# whose key chains the previous stage's key with the scripts and the settings from the
+# environment, so only changed content reruns it
 define pnr_stage
 $(1)/$(2).key: $(1)/$(3).key FORCE
-	@$$(STAMP) $$@ "$$(PNR_VERSION) $$(DONT_USE_CELLS)" $$< $(5)
+	@$$(STAMP) $$@ "$$(PNR_VERSION) $$(DONT_USE_CELLS) $(6)" $$< $(5)
 
 $(1)/$(2).odb: $(1)/$(2).key | $(4)
 	@mkdir -p $(1)/logs
@@ -37,3 +39,14 @@ endef
 # picture DEF, PNG
 picture = QT_QPA_PLATFORM=offscreen DEF=$(1) PNG=$(2) $(OPENROAD) -no_init -no_splash -exit \
   $(FLOW_COMMON)/picture.tcl > $(2:.png=.picture.log) 2>&1 || (tail -20 $(2:.png=.picture.log); exit 1)
+
+# stream_gds DESIGN, DEF, GDS, LEFS, CELL GDS: the DEF merged with the cells' layouts as
+# instances, in the platform's layer map; the technology file beside the DEF lists the
+# LEFs from the DEF's folder, since KLayout looks for them there and drops every via
+# that it cannot find, with a warning only
+stream_gds = python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(LYT_TEMPLATE) \
+    --output $(dir $(2))$(1).lyt --lef-files $(4) --reference-dir $(dir $(2)) --use-relative-paths \
+  && $(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$(2) -rd in_files="$(5)" -rd seal_file="" \
+    -rd out_file=$(3) -rd tech_file=$(dir $(2))$(1).lyt -rd layer_map="" \
+    -r $(FLOW_HOME)/util/def2stream.py > $(3:.gds=.stream.log) 2>&1 \
+  || (tail -20 $(3:.gds=.stream.log); rm -f $(3); exit 1)

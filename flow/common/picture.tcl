@@ -1,5 +1,9 @@
 read_lef $::env(TECH_LEF)
-foreach lef $::env(SC_LEFS) {
+set lefs $::env(SC_LEFS)
+if {[info exists ::env(EXTRA_LEFS)]} {
+    lappend lefs {*}$::env(EXTRA_LEFS)
+}
+foreach lef $lefs {
     read_lef $lef
 }
 read_def $::env(DEF)

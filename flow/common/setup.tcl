@@ -17,6 +17,7 @@ proc open_stage {previous {corners slow}} {
         read_lef $lef
     }
 
+    set ::corners $corners
     if {$corners eq "slow"} {
         foreach lib [concat $::env(LIB_SLOW) [env_list EXTRA_LIBS_SLOW]] {
             read_liberty $lib
@@ -45,6 +46,18 @@ proc open_stage {previous {corners slow}} {
     if {[info exists ::env(PNR_HOOK)] && $::env(PNR_HOOK) ne ""} {
         source $::env(PNR_HOOK)
     }
+}
+
+# constrain_built_tree PARASITICS: the constraints again once the tree stands, so that
+# the port budgets count from the registers' mean clock arrival on the wires that
+# PARASITICS gives; these are given again after it, since a load that is set after them
+# is timed wrongly
+proc constrain_built_tree {parasitics} {
+    set ::clock_tree_built 1
+    uplevel #0 $parasitics
+    read_sdc $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
+    uplevel #0 $parasitics
 }
 
 # env_list NAME: a list from the environment, empty where it is not set

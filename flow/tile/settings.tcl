@@ -21,6 +21,24 @@ set north_pin_layer M5
 # placement
 set place_density 0.68
 
+# clock tree
+# clock wires are estimated on M5, which has about a third of the resistance that the
+# platform assumes for clock wires
+set clock_layers           M5-M6
+set clock_wire_layer       M5
+set clock_root_buffer      BUFx12f_ASAP7_75t_L
+set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size     24
+set clock_cluster_diameter 20
+
+# repair after the tree
+set setup_margin 10
+set hold_margin  15
+
 # routing
-set signal_layers M2-M6
-set clock_layers  M4-M6
+set signal_layers      M2-M6
+set route_bottom_layer M2
+set route_top_layer    M6
+
+# views
+set view_corners {SS slow TT typical FF fast}

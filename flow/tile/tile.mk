@@ -7,6 +7,8 @@ TILE_FLOW := flow/tile
 TILE_RTL  := $(call design_files,$(TILE_JSON),files)
 
 TILE_NETLIST := $(TILE_DIR)/synth/$(TILE).v
+TILE_VIEWS   := $(foreach corner,SS TT FF,$(TILE_DIR)/views/$(TILE)_$(corner).lib) \
+  $(TILE_DIR)/views/$(TILE).lef
 
 $(TILE_DIR)/%: export DESIGN      = $(TILE)
 $(TILE_DIR)/%: export RESULTS     = $(TILE_DIR)
@@ -14,7 +16,7 @@ $(TILE_DIR)/%: export FLOW_DESIGN = $(TILE_FLOW)
 $(TILE_DIR)/%: export SDC_FILE    = $(TILE_SDC)
 $(TILE_DIR)/%: export NETLIST     = $(TILE_NETLIST)
 
-.PHONY: tile-synth tile-floorplan tile-scan tile-grid tile-pins tile-global tile-stitch tile-place
+.PHONY: tile-synth tile-floorplan tile-scan tile-grid tile-pins tile-global tile-stitch tile-place tile-cts tile-grt tile-route tile-final tile-views
 tile-synth:     $(TILE_NETLIST)
 tile-floorplan: $(TILE_DIR)/floorplan.odb
 tile-scan:      $(TILE_DIR)/scan.odb
@@ -23,8 +25,13 @@ tile-pins:      $(TILE_DIR)/pins.odb
 tile-global:    $(TILE_DIR)/global.odb
 tile-stitch:    $(TILE_DIR)/stitch.odb
 tile-place:     $(TILE_DIR)/place.odb $(TILE_DIR)/place.png
+tile-cts:       $(TILE_DIR)/cts.odb
+tile-grt:       $(TILE_DIR)/grt.odb
+tile-route:     $(TILE_DIR)/route.odb
+tile-final:     $(TILE_DIR)/final/$(TILE).gds $(TILE_DIR)/route.png
+tile-views:     $(TILE_VIEWS)
 
-ALL_TARGETS += tile-place
+ALL_TARGETS += tile-final tile-views
 CI_TARGETS  += tile-check tile-equiv
 
 # synthesis
@@ -49,6 +56,34 @@ $(eval $(call pnr_stage,$(TILE_DIR),global,pins,$(TILE_DIR)/pins.odb,$(TILE_FLOW
 $(eval $(call pnr_stage,$(TILE_DIR),stitch,global,$(TILE_DIR)/global.odb,$(TILE_FLOW)/stitch.tcl $(TILE_SHARED)))
 $(eval $(call pnr_stage,$(TILE_DIR),place,stitch,$(TILE_DIR)/stitch.odb,$(TILE_FLOW)/place.tcl $(TILE_SHARED)))
 
+$(eval $(call pnr_stage,$(TILE_DIR),cts,place,$(TILE_DIR)/place.odb,$(TILE_FLOW)/cts.tcl $(TILE_SHARED),$(CTS_ARGS) $(LIB_FAST)))
+
+$(eval $(call pnr_stage,$(TILE_DIR),grt,cts,$(TILE_DIR)/cts.odb,$(TILE_FLOW)/grt.tcl $(TILE_SHARED),$(LIB_FAST)))
+
+$(eval $(call pnr_stage,$(TILE_DIR),route,grt,$(TILE_DIR)/grt.odb,$(TILE_FLOW)/route.tcl $(TILE_SHARED),$(LIB_FAST)))
+
+$(eval $(call pnr_stage,$(TILE_DIR),final,route,$(TILE_DIR)/route.odb,$(TILE_FLOW)/final.tcl $(TILE_SHARED)))
+
+# layout and pictures
+$(TILE_DIR)/final/$(TILE).gds: $(TILE_DIR)/final.odb
+	@echo "gds: $@"
+	@$(call stream_gds,$(TILE),$(TILE_DIR)/final/$(TILE).def,$@,$(TECH_LEF) $(SC_LEFS),$(SC_GDS))
+
+$(TILE_DIR)/route.png: $(TILE_DIR)/final.odb $(FLOW_COMMON)/picture.tcl
+	$(call picture,$(TILE_DIR)/final/$(TILE).def,$@)
+
+# views, one corner a session, from constraints without a driving cell
+$(TILE_DIR)/views.key: $(TILE_DIR)/final.key FORCE
+	@$(STAMP) $@ "$(PNR_VERSION) $(LIB_TYPICAL) $(LIB_FAST)" $< $(TILE_FLOW)/views.tcl $(TILE_SHARED)
+
+$(TILE_DIR)/views/$(TILE)_%.lib: $(TILE_DIR)/views.key | $(TILE_DIR)/final.odb
+	@mkdir -p $(TILE_DIR)/logs
+	@echo "views $*: $(@D)"
+	@SDC_NO_DRIVER=1 VIEW_CORNER=$* $(PNR) -log $(TILE_DIR)/logs/views_$*.log $(TILE_FLOW)/views.tcl > /dev/null 2>&1 \
+	  || (tail -30 $(TILE_DIR)/logs/views_$*.log; exit 1)
+
+$(TILE_DIR)/views/$(TILE).lef: $(TILE_DIR)/views/$(TILE)_SS.lib
+
 $(TILE_DIR)/place.png: $(TILE_DIR)/place.odb $(FLOW_COMMON)/picture.tcl
 	$(call picture,$(TILE_DIR)/place.def,$@)
 
@@ -63,6 +98,10 @@ $(TILE_DIR)/check.rpt: $(TILE_DIR)/stitch.odb FORCE
 	  || (grep "^FAIL" $(TILE_DIR)/logs/check.log || tail -20 $(TILE_DIR)/logs/check.log; exit 1)
 	@grep "^PASS" $(TILE_DIR)/logs/check.log
 	@cp $(TILE_DIR)/reports/check.rpt $@
+
+# the floorplan check is written with the top's and builds nothing, so the placement is
+# made ahead of it here
+check-floorplan-tile: $(TILE_DIR)/place.odb
 
 $(TILE_DIR)/equiv.log: $(TILE_DIR)/stitch.odb FORCE
 	@echo "equivalence: $(TILE_DIR)/stitch.v"
