@@ -23,8 +23,7 @@ TOOL_VERSIONS = $(SYNTH_VERSION) $(PNR_VERSION) $(SIM_VERSION) $(EQUIV_VERSION)
 
 export PNR_HOOK
 
-# clock tree options of the layout tool's own; its tree builder spends skew on setup
-# unless -max_skew bounds it, and the top balances its tree to a tile insertion that
-# must not move from run to run
+# clock tree options of the layout tool's own; the bound keeps its tree builder from
+# spending skew on setup
 CTS_ARGS := -max_skew 20
 export CTS_ARGS
