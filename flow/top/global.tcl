@@ -1,5 +1,6 @@
 source $::env(FLOW_COMMON)/setup.tcl
 source $::env(FLOW_DESIGN)/settings.tcl
+source $::env(FLOW_DESIGN)/hops.tcl
 open_stage pins
 set_routing_layers -signal $signal_layers
 set block [ord::get_db_block]
@@ -73,6 +74,8 @@ foreach inst [dict values $column] {
 puts [format "global: %d bus cells in the column west of x %.3f um" [dict size $column] [ord::dbu_to_microns $east]]
 
 # global placement
+protect_hop_nets
 global_placement -timing_driven -density $place_density -pad_left $cell_padding -pad_right $cell_padding
 
+release_hop_nets
 save_stage global def

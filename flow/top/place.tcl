@@ -1,10 +1,12 @@
 source $::env(FLOW_COMMON)/setup.tcl
 source $::env(FLOW_COMMON)/reports.tcl
 source $::env(FLOW_DESIGN)/settings.tcl
+source $::env(FLOW_DESIGN)/hops.tcl
 open_stage stitch
 set_routing_layers -signal $signal_layers
 
 # slew, load and fanout repair
+protect_hop_nets
 estimate_parasitics -placement
 repair_design
 

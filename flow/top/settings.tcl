@@ -42,5 +42,41 @@ set pin_spacing      0.192
 set place_density 0.62
 set cell_padding  1
 
+# clock tree
+# the insertion pair (slow, fast) stands in for the tile's views while the tiles are a
+# provisional abstract; memory_clock_lead is the fast-corner lead of each memory's clock
+# on its writers, 50 ps of macro hold and 8 ps of uncertainty less the writers' own
+# clock-to-output
+set clock_wire_layer       M5
+set clock_root_buffer      BUFx12f_ASAP7_75t_R
+set clock_buffers          {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_skew_limit       40
+set clock_cluster_size     24
+set clock_cluster_diameter 20
+set trunk_buffer           BUFx12f_ASAP7_75t_R
+set repeater_step          80
+set delay_buffer           BUFx4_ASAP7_75t_R
+set balance_rounds         24
+set delay_step             40
+set tile_pin_slew          20
+set memory_clock_lead      40
+set memory_clock_buffer    BUFx4_ASAP7_75t_R
+set provisional_tile_insertion {150 80}
+
+# repair after the tree
+set setup_margin 10
+set hold_margin  15
+
 # routing
-set signal_layers M2-M7
+set signal_layers    M2-M7
+set route_iterations 64
+
+# bumps and drop
+# a 16 um pad stands on every M9 strap in each of two rows; the tile's load stands in
+# until its own workload power is measured
+set bump_layer      M9
+set bump_rows       {24.5 73.5}
+set bump_pad        16.0
+set bump_point_step 4.0
+set supply_volts    0.7
+set macro_power     {fakeram_256x64 0.005 fakeram7_64x256 0.004 fakeram7_128x64 0.003 mlsd_tile 0.025}

@@ -19,6 +19,8 @@ TILE_VIEWS       := $(BUILD)/mlsd_tile/views
 PROVISIONAL_DIR  := $(TOP_DIR)/provisional
 TILE_LEF         := $(firstword $(wildcard $(TILE_VIEWS)/mlsd_tile.lef) $(PROVISIONAL_DIR)/mlsd_tile.lef)
 TILE_LIB_SLOW    := $(wildcard $(TILE_VIEWS)/mlsd_tile_SS.lib)
+TILE_LIB_FAST    := $(wildcard $(TILE_VIEWS)/mlsd_tile_FF.lib)
+TILE_GDS         := $(BUILD)/mlsd_tile/final/mlsd_tile.gds
 PROVISIONAL_SIZE := 69.0 92.6
 
 $(TOP_DIR)/%: THREADS = 4
@@ -29,8 +31,12 @@ $(TOP_DIR)/%: export SDC_FILE        = $(TOP_SDC)
 $(TOP_DIR)/%: export NETLIST         = $(TOP_NETLIST)
 $(TOP_DIR)/%: export EXTRA_LEFS      = $(MEMORY_LEFS) $(TILE_LEF)
 $(TOP_DIR)/%: export EXTRA_LIBS_SLOW = $(MEMORY_LIBS) $(TILE_LIB_SLOW)
+$(TOP_DIR)/%: export EXTRA_LIBS_FAST = $(MEMORY_LIBS) $(TILE_LIB_FAST)
+$(TOP_DIR)/%: export TILE_LIB_SLOW := $(TILE_LIB_SLOW)
+$(TOP_DIR)/%: export TILE_LIB_FAST := $(TILE_LIB_FAST)
 
 .PHONY: top-synth top-abstract top-floorplan top-scan top-grid top-pins top-global top-stitch top-place
+.PHONY: top-cts top-repair top-route top-final
 top-synth:     $(TOP_NETLIST)
 top-abstract:  $(TILE_LEF)
 top-floorplan: $(TOP_DIR)/floorplan.odb
@@ -40,8 +46,12 @@ top-pins:      $(TOP_DIR)/pins.odb
 top-global:    $(TOP_DIR)/global.odb
 top-stitch:    $(TOP_DIR)/stitch.odb
 top-place:     $(TOP_DIR)/place.odb
+top-cts:       $(TOP_DIR)/cts.odb
+top-repair:    $(TOP_DIR)/repair.odb
+top-route:     $(TOP_DIR)/route.odb
+top-final:     $(TOP_DIR)/final/$(TOP).gds runs/top_route.png
 
-ALL_TARGETS += top-place
+ALL_TARGETS += top-final
 
 # synthesis
 $(TOP_DIR)/synth.key: FORCE
@@ -73,9 +83,24 @@ $(eval $(call pnr_stage,$(TOP_DIR),floorplan,synth,$(TOP_NETLIST),$(TOP_FLOW)/fl
 $(eval $(call pnr_stage,$(TOP_DIR),scan,floorplan,$(TOP_DIR)/floorplan.odb,$(TOP_FLOW)/scan.tcl $(TOP_SHARED)))
 $(eval $(call pnr_stage,$(TOP_DIR),grid,scan,$(TOP_DIR)/scan.odb,$(TOP_FLOW)/grid.tcl $(TOP_SHARED)))
 $(eval $(call pnr_stage,$(TOP_DIR),pins,grid,$(TOP_DIR)/grid.odb,$(TOP_FLOW)/pins.tcl $(TOP_SHARED)))
-$(eval $(call pnr_stage,$(TOP_DIR),global,pins,$(TOP_DIR)/pins.odb,$(TOP_FLOW)/global.tcl $(TOP_SHARED)))
+$(eval $(call pnr_stage,$(TOP_DIR),global,pins,$(TOP_DIR)/pins.odb,$(TOP_FLOW)/global.tcl $(TOP_FLOW)/hops.tcl $(TOP_SHARED)))
 $(eval $(call pnr_stage,$(TOP_DIR),stitch,global,$(TOP_DIR)/global.odb,$(TOP_FLOW)/stitch.tcl $(TOP_SHARED)))
-$(eval $(call pnr_stage,$(TOP_DIR),place,stitch,$(TOP_DIR)/stitch.odb,$(TOP_FLOW)/place.tcl $(TOP_SHARED)))
+$(eval $(call pnr_stage,$(TOP_DIR),place,stitch,$(TOP_DIR)/stitch.odb,$(TOP_FLOW)/place.tcl $(TOP_FLOW)/hops.tcl $(TOP_SHARED)))
+$(eval $(call pnr_stage,$(TOP_DIR),cts,place,$(TOP_DIR)/place.odb,$(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock.tcl $(TOP_SHARED) $(TILE_LIB_SLOW) $(TILE_LIB_FAST),$(LIB_FAST)))
+$(eval $(call pnr_stage,$(TOP_DIR),repair,cts,$(TOP_DIR)/cts.odb,$(TOP_FLOW)/repair.tcl $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/hops.tcl $(TOP_SHARED),$(LIB_FAST)))
+$(eval $(call pnr_stage,$(TOP_DIR),route,repair,$(TOP_DIR)/repair.odb,$(TOP_FLOW)/route.tcl $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/hops.tcl $(TOP_SHARED),$(LIB_FAST) $(FILL_CELLS)))
+$(eval $(call pnr_stage,$(TOP_DIR),final,route,$(TOP_DIR)/route.odb,$(TOP_FLOW)/final.tcl $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/bumps.tcl $(TOP_SHARED),$(LIB_FAST)))
+
+# layout and picture
+# the memories stay black boxes with their LEF alone
+$(TOP_DIR)/final/$(TOP).gds: export GDS_ALLOW_EMPTY = fakeram.*
+$(TOP_DIR)/final/$(TOP).gds: $(TOP_DIR)/final.odb $(TILE_GDS)
+	@echo "gds: $@"
+	@$(call stream_gds,$(TOP),$(TOP_DIR)/final/$(TOP).def,$@,$(TECH_LEF) $(SC_LEFS) $(MEMORY_LEFS) $(TILE_LEF),$(SC_GDS) $(TILE_GDS))
+
+runs/top_route.png: $(TOP_DIR)/final.odb $(FLOW_COMMON)/picture.tcl
+	@EXTRA_LEFS="$(MEMORY_LEFS) $(TILE_LEF)" $(call picture,$(TOP_DIR)/final/$(TOP).def,$(TOP_DIR)/route.png)
+	@cp $(TOP_DIR)/route.png $@
 
 # floorplan and scan check of a placed level: check_floorplan DESIGN, DEF, SETTINGS, LEFS, LOG;
 # the checks build nothing, so a level that is not placed fails as a missing input
@@ -102,3 +127,89 @@ check-floorplan-case:
 	  grep -q '^FAIL  orientation: u_tap_ring' $(TOP_DIR)/reports/check_case.txt \
 	  && grep -q '^FAIL  pins: .*smp_data\[0\] (north)' $(TOP_DIR)/reports/check_case.txt \
 	  && echo "check-floorplan-case: both faults found" || (echo "check-floorplan-case: a fault was missed"; exit 1)
+
+# routed checks of the block: flat timing through the tiles, clock skew, SLVT share and
+# hop nets, each reading the routed layouts and failing on a missing input
+CHECKS_DIR    := $(BUILD)/checks
+TILE_FINAL    := $(TILE_VIEWS)/mlsd_tile.v
+TILE_SPEF     := $(TILE_VIEWS)/mlsd_tile_%C.spef
+STA           ?= sta -no_init -no_splash -exit
+SKEW_LIMIT    := 100
+NEIGHBOUR_LIMIT := 20
+HOP_WIRE_LIMIT  := 15
+
+flat_env = LIB_SLOW="$(LIB_SLOW)" LIB_FAST="$(LIB_FAST)" MEMORY_LIBS="$(MEMORY_LIBS)" SDC_FILE=$(TOP_SDC) \
+  TOP_NETLIST=$(1) TOP_SPEF=$(2) TILE_NETLIST=$(TILE_FINAL) TILE_SPEF=$(TILE_SPEF)
+
+# check_flat NETLIST, SPEF, MODE, CORNER, REPORT
+check_flat = $(call flat_env,$(1),$(2)) CHECK_MODE=$(3) CHECK_CORNER=$(4) CHECK_REPORT=$(5) \
+  $(STA) scripts/check_flat_timing.tcl > $(5:.rpt=.log) 2>&1; status=$$?; \
+  grep -E '^(pass|FAIL) ' $(5:.rpt=.log) || tail -5 $(5:.rpt=.log); exit $$status
+
+# check_skew NETLIST, SPEF, CORNER, REPORT
+check_skew = $(call flat_env,$(1),$(2)) CHECK_CORNER=$(3) CHECK_REPORT=$(4) SKEW_LIMIT_PS=$(SKEW_LIMIT) \
+  NEIGHBOUR_SKEW_LIMIT_PS=$(NEIGHBOUR_LIMIT) $(STA) scripts/check_skew.tcl > $(4:.rpt=.log) 2>&1; status=$$?; \
+  grep -E '^(pass|FAIL) |ps apart|skew [0-9]' $(4:.rpt=.log) || tail -5 $(4:.rpt=.log); exit $$status
+
+# check_hops DEF, LOG
+check_hops = DEF=$(1) HOP_WIRE_LIMIT_UM=$(HOP_WIRE_LIMIT) EXTRA_LEFS="$(MEMORY_LEFS) $(TILE_LEF)" \
+  $(PNR) -log $(2) scripts/check_hops.tcl > /dev/null 2>&1; status=$$?; \
+  grep -E '^(pass|FAIL) |^hop nets' $(2) || tail -5 $(2); exit $$status
+
+FLAT_RUNS := func_SS func_FF shift_SS shift_FF
+
+.PHONY: check-top check-flat-timing check-skew check-slvt check-hops
+.PHONY: check-flat-timing-case check-skew-case check-slvt-case check-hops-case
+check-top: check-floorplan-top check-flat-timing check-skew check-slvt check-hops
+
+check-flat-timing: $(foreach run,$(FLAT_RUNS),check-flat-$(run))
+
+check-flat-%:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call check_flat,$(TOP_DIR)/final/$(TOP).v,$(TOP_DIR)/final/$(TOP).spef,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(CHECKS_DIR)/flat_$*.rpt)
+
+check-skew: check-skew-SS check-skew-FF
+
+check-skew-%:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call check_skew,$(TOP_DIR)/final/$(TOP).v,$(TOP_DIR)/final/$(TOP).spef,$*,$(CHECKS_DIR)/skew_$*.rpt)
+
+check-slvt:
+	@tclsh scripts/check_slvt.tcl $(SLVT_MAX_PCT) $(TOP_DIR)/final/$(TOP).v $(TILE_FINAL)
+
+check-hops:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call check_hops,$(TOP_DIR)/final/$(TOP).def,$(CHECKS_DIR)/hops.log)
+
+# faulty cases, each of which its check must fail: tile 3's clock pin behind a chain of
+# eight buffers, which moves it off its neighbours and breaks hold on the hops into it;
+# every cell of the top swapped to SLVT; a buffer spliced into a hop net
+CASE_DIR := $(CHECKS_DIR)/case
+
+$(CASE_DIR)/late_tile.v: $(TOP_DIR)/final/$(TOP).v scripts/late_clock.tcl
+	@mkdir -p $(@D)
+	@tclsh scripts/late_clock.tcl $< u_tile3 clk 8 BUFx2_ASAP7_75t_R $@
+
+check-skew-case: $(CASE_DIR)/late_tile.v
+	@($(call check_skew,$<,$(TOP_DIR)/final/$(TOP).spef,SS,$(CASE_DIR)/skew_SS.rpt)) > $(CASE_DIR)/skew.txt; \
+	  grep -q '^FAIL  tile pins u_tile2 and u_tile3' $(CASE_DIR)/skew.txt \
+	  && echo "check-skew-case: the late tile was found" || (cat $(CASE_DIR)/skew.txt; echo "check-skew-case: the late tile was missed"; exit 1)
+
+check-flat-timing-case: $(CASE_DIR)/late_tile.v
+	@($(call check_flat,$<,$(TOP_DIR)/final/$(TOP).spef,func,FF,$(CASE_DIR)/flat_func_FF.rpt)) > $(CASE_DIR)/flat.txt; \
+	  grep -q '^FAIL  hold func FF' $(CASE_DIR)/flat.txt \
+	  && echo "check-flat-timing-case: the hold miss was found" || (cat $(CASE_DIR)/flat.txt; echo "check-flat-timing-case: the hold miss was missed"; exit 1)
+
+check-slvt-case: $(TOP_DIR)/final/$(TOP).v
+	@mkdir -p $(CASE_DIR)
+	@sed -E 's/_ASAP7_75t_(R|L) /_ASAP7_75t_SL /' $< > $(CASE_DIR)/slvt.v
+	@(tclsh scripts/check_slvt.tcl $(SLVT_MAX_PCT) $(CASE_DIR)/slvt.v) > $(CASE_DIR)/slvt.txt; \
+	  grep -q '^FAIL  slvt.v' $(CASE_DIR)/slvt.txt \
+	  && echo "check-slvt-case: the SLVT excess was found" || (cat $(CASE_DIR)/slvt.txt; echo "check-slvt-case: the SLVT excess was missed"; exit 1)
+
+check-hops-case: $(TOP_DIR)/final/$(TOP).def scripts/hop_buffer.py
+	@mkdir -p $(CASE_DIR)
+	@python3 scripts/hop_buffer.py $< u_tile3 e_smp_data[5] $(CASE_DIR)/hops.def
+	@($(call check_hops,$(CASE_DIR)/hops.def,$(CASE_DIR)/hops.log)) > $(CASE_DIR)/hops.txt; \
+	  grep -q '^FAIL  .* is buffered by' $(CASE_DIR)/hops.txt \
+	  && echo "check-hops-case: the buffered hop was found" || (cat $(CASE_DIR)/hops.txt; echo "check-hops-case: the buffered hop was missed"; exit 1)
