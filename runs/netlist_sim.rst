@@ -28,7 +28,8 @@ Level          Netlist read                           Note
 
 The tile flow writes no ``final/mlsd_tile.v``, so the routed tile was taken from the
 views, which are written from the final stage. The top's stitch writes no Verilog, so
-only the routed top was run. The stitched tile was run, with ``SIM`` as the make fragment sets it, by
+only the routed top was run. The stitched tile was run by hand, with ``SIM`` as the
+make fragment sets it, as
 ``TILE_NETLIST=build/mlsd_tile/stitch.v scripts/netlist_sim/run.sh scan tile OUT`` and
 the same for ``reset``, and passed both.
 
@@ -129,4 +130,6 @@ Not checked
 - The stitched top, which the layout does not write as Verilog.
 - The reset with unknown data inputs. They were idle at zero.
 - The ring's status bits. ``ring_en`` stayed low, so only bit 0 reached ``ring_out``.
-- The benches in Verilator. The kit's cell models are built on UDP tables.
+- The netlists in Verilator, because the kit's cell models are built on UDP tables.
+  The tile's reset bench was run in Verilator on the RTL alone, with a stand-in for the
+  clock gate cell, to see that the bench itself runs there.
