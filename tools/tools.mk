@@ -13,6 +13,7 @@ PNR_HOOK      := tools/pnr_hook.tcl
 SIM_TOOL      := poppy
 SIM_VERSION   := $(shell $(SIM_TOOL) --version 2>/dev/null | head -1)
 SIM           = $(SIM_TOOL) sim
+SIM_NETLIST_FLAGS := +nospecify --threads 2 --build-threads 2
 
 # equivalence
 EQUIV_TOOL    := eqcheck
