@@ -1,7 +1,7 @@
 NETLIST_SIM_DIR := $(BUILD)/netlist_sim
 
 # the simulator starts a thread for every core unless its build threads are capped too
-NETLIST_SIM_FLAGS := +nospecify --threads 2 --build-threads 2
+NETLIST_SIM_FLAGS := $(SIM_NETLIST_FLAGS)
 NETLIST_SIM_ENV    = SIM="$(SIM) $(NETLIST_SIM_FLAGS)" BUILD=$(BUILD)
 
 .PHONY: netlist-sim scan-sim-tile scan-sim-top xsim-tile xsim-top netlist-sim-faults
