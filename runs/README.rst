@@ -4,7 +4,7 @@ Runs
 
 Each row is a layout run that decided something, with its record beside this file.
 Slack is at the slow corner, before the clock tree unless the stage says otherwise.
-Area is the die.
+Behind the clock tree, hold is at the fast corner. Area is the die.
 
 =================  =========  ==============  ========  ========  =========  ========  =====  ==========
 Record             Level      Stage reached   WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)
@@ -16,4 +16,8 @@ tile_synth.rst     mlsd_tile  placement       +32.2     0         -32.7      0  
 tile_synth.rst     mlsd_tile  placement       +43.8     0         -32.5      0         none   6,795
 tile_place.rst     mlsd_tile  placement       -15.8     -90.7     -44.7      0         none   6,795
 tile_place.rst     mlsd_tile  placement       +43.8     0         -32.5      0         none   6,795
+tile_route.rst     mlsd_tile  clock tree      +6.6      0         +15.0      none      none   7,061
+tile_route.rst     mlsd_tile  global route    +24.5     0         +15.0      0         none   7,061
+tile_route.rst     mlsd_tile  detailed route  +32.0     0         +14.4      0         0      7,061
+tile_route.rst     mlsd_tile  sign-off        +40.0     0         +14.0      0         0      7,061
 =================  =========  ==============  ========  ========  =========  ========  =====  ==========
