@@ -342,10 +342,11 @@ proc output_net {inst {pin {}}} {
     return NULL
 }
 
-# next_step NET: the nearest scan input, tile scan input or scan output behind NET
+# next_step NET: the nearest scan input, tile scan input or scan output behind NET, through
+# up to 64 repeaters, as many as a wire along the whole strip can take
 proc next_step {net} {
     set front [list $net]
-    for {set depth 0} {$depth < 16 && $front ne {}} {incr depth} {
+    for {set depth 0} {$depth < 64 && $front ne {}} {incr depth} {
         set next {}
         foreach net $front {
             if {$net eq "NULL"} {
