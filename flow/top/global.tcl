@@ -74,6 +74,7 @@ foreach inst [dict values $column] {
 puts [format "global: %d bus cells in the column west of x %.3f um" [dict size $column] [ord::dbu_to_microns $east]]
 
 # global placement
+split_tie_nets
 protect_hop_nets
 global_placement -timing_driven -density $place_density -pad_left $cell_padding -pad_right $cell_padding
 

@@ -32,3 +32,40 @@ proc release_hop_nets {} {
         $net setDoNotTouch 0
     }
 }
+
+# split_tie_nets: every tile pin that is tied gets a tie cell of its own, so that no tie
+# net runs along the tile row; the cells are placed by the global placement next to the
+# pins they hold
+proc split_tie_nets {} {
+    set block [ord::get_db_block]
+    set split 0
+    foreach net [hop_nets] {
+        set tie {}
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[regexp {^TIE(HI|LO)} [$master getName]]} {
+                set tie $master
+            } elseif {[$master getName] eq "mlsd_tile"} {
+                lappend pins $iterm
+            }
+        }
+        if {$tie eq {} || [llength $pins] < 2} {
+            continue
+        }
+        foreach iterm [lrange $pins 1 end] {
+            set name "tie_[[$iterm getInst] getName]_[regsub -all {\W} [[$iterm getMTerm] getName] _]"
+            set inst [odb::dbInst_create $block $tie $name]
+            set new_net [odb::dbNet_create $block $name]
+            foreach term [$inst getITerms] {
+                if {[$term isOutputSignal]} {
+                    $term connect $new_net
+                }
+            }
+            $iterm disconnect
+            $iterm connect $new_net
+            incr split
+        }
+    }
+    puts "hops: $split tied tile pins given their own tie cell"
+}

@@ -5,6 +5,10 @@ source $::env(FLOW_DESIGN)/hops.tcl
 open_stage stitch
 set_routing_layers -signal $signal_layers
 
+# port buffers
+# every switching port meets a buffer of its own ahead of any logic
+buffer_ports
+
 # slew, load and fanout repair
 protect_hop_nets
 estimate_parasitics -placement
