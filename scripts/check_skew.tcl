@@ -12,6 +12,22 @@ proc arrival {pin} {
     get_property $pin arrival_${::side}_rise
 }
 
+# tile_pin_arrival TILE: arrival at the tile's clock pin, read at the cells that the pin
+# feeds inside the tile, since a hierarchical pin has no arrival of its own
+proc tile_pin_arrival {tile} {
+    set values {}
+    foreach pin [get_pins -quiet -leaf -of_objects [get_nets $tile/clk]] {
+        if {[get_property $pin direction] eq "input"} {
+            lappend values [arrival $pin]
+        }
+    }
+    if {$values eq {}} {
+        puts "FAIL no cell behind $tile/clk"
+        exit 1
+    }
+    tcl::mathfunc::min {*}$values
+}
+
 proc mean {values} {
     expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}
 }
@@ -25,7 +41,18 @@ if {[llength $registers] == 0} {
     puts "FAIL no register on clk"
     exit 1
 }
-set arrivals [lmap pin $registers {arrival $pin}]
+set arrivals {}
+set timed {}
+foreach pin $registers {
+    set value [arrival $pin]
+    if {[string is double -strict $value] && abs($value) < 1e6} {
+        lappend arrivals $value
+        lappend timed $pin
+    } else {
+        lappend failures "[get_full_name $pin] has no clock arrival ($value)"
+    }
+}
+set registers $timed
 set early [tcl::mathfunc::min {*}$arrivals]
 set late [tcl::mathfunc::max {*}$arrivals]
 set first [get_full_name [lindex $registers [lsearch -exact $arrivals $early]]]
@@ -40,8 +67,7 @@ if {$late - $early > $register_limit} {
 set ordered [lsort -dictionary [lmap tile $tiles {get_full_name $tile}]]
 set previous {}
 foreach name $ordered {
-    set pin [get_pins $name/clk]
-    set here [arrival $pin]
+    set here [tile_pin_arrival $name]
     set line [format "%s/clk %.1f ps" $name $here]
     if {$previous ne {}} {
         lassign $previous west there
