@@ -33,3 +33,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched in the layout flow"
+
+# lane 7 from the east would leave on lane 8, which the bus does not have
+[[allow]]
+what = "unread_input"
+names = ["e_dec_valid[7]", "e_dec_last[7]", "e_dec_best[14]", "e_dec_best[15]", "e_dec_bits[56]", "e_dec_bits[57]", "e_dec_bits[58]", "e_dec_bits[59]", "e_dec_bits[60]", "e_dec_bits[61]", "e_dec_bits[62]", "e_dec_bits[63]"]
+reason = "east decision lane 7 is never forwarded, because the tile shifts lanes 0 to 6 up by one and puts its own decisions on lane 0"
