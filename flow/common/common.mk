@@ -46,7 +46,6 @@ picture = QT_QPA_PLATFORM=offscreen DEF=$(1) PNG=$(2) $(OPENROAD) -no_init -no_s
 # that it cannot find, with a warning only
 stream_gds = python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(LYT_TEMPLATE) \
     --output $(dir $(2))$(1).lyt --lef-files $(4) --reference-dir $(dir $(2)) --use-relative-paths \
-  && $(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$(2) -rd in_files="$(5)" -rd seal_file="" \
-    -rd out_file=$(3) -rd tech_file=$(dir $(2))$(1).lyt -rd layer_map="" \
-    -r $(FLOW_HOME)/util/def2stream.py > $(3:.gds=.stream.log) 2>&1 \
+  && $(KLAYOUT) -zz -rd design=$(1) -rd def_file=$(2) -rd gds_file=$(3) -rd tech=$(dir $(2))$(1).lyt \
+    -rd cells="$(5)" -r $(FLOW_COMMON)/stream.py > $(3:.gds=.stream.log) 2>&1 \
   || (tail -20 $(3:.gds=.stream.log); rm -f $(3); exit 1)

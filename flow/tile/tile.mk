@@ -65,7 +65,7 @@ $(eval $(call pnr_stage,$(TILE_DIR),route,grt,$(TILE_DIR)/grt.odb,$(TILE_FLOW)/r
 $(eval $(call pnr_stage,$(TILE_DIR),final,route,$(TILE_DIR)/route.odb,$(TILE_FLOW)/final.tcl $(TILE_SHARED)))
 
 # layout and pictures
-$(TILE_DIR)/final/$(TILE).gds: $(TILE_DIR)/final.odb
+$(TILE_DIR)/final/$(TILE).gds: $(TILE_DIR)/final.odb $(FLOW_COMMON)/stream.py
 	@echo "gds: $@"
 	@$(call stream_gds,$(TILE),$(TILE_DIR)/final/$(TILE).def,$@,$(TECH_LEF) $(SC_LEFS),$(SC_GDS))
 

@@ -25,6 +25,6 @@ report_checks -path_delay min_max -format end > $reports/views_$corner.rpt
 # corner-free views, written with the slow corner
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
-    write_verilog $views/$design.v
+    write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(TAP_CELL)] $views/$design.v
     write_sdc $views/$design.sdc
 }
