@@ -16,8 +16,8 @@ proc arrival {pin} {
 # feeds inside the tile, since a hierarchical pin has no arrival of its own
 proc tile_pin_arrival {tile} {
     set values {}
-    foreach pin [get_pins -quiet -leaf -of_objects [get_nets $tile/clk]] {
-        if {[get_property $pin direction] eq "input"} {
+    foreach pin [get_pins -quiet -of_objects [get_nets $tile/clk]] {
+        if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"} {
             lappend values [arrival $pin]
         }
     }

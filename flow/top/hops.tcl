@@ -35,7 +35,7 @@ proc release_hop_nets {} {
 
 # split_tie_nets: every tile pin that is tied gets a tie cell of its own, so that no tie
 # net runs along the tile row; the cells are placed by the global placement next to the
-# pins they hold
+# pins they hold, and a shared tie left with no load is removed
 proc split_tie_nets {} {
     set block [ord::get_db_block]
     set split 0
@@ -50,10 +50,10 @@ proc split_tie_nets {} {
                 lappend pins $iterm
             }
         }
-        if {$tie eq {} || [llength $pins] < 2} {
+        if {$tie eq {} || [llength [$net getITerms]] < 3} {
             continue
         }
-        foreach iterm [lrange $pins 1 end] {
+        foreach iterm $pins {
             set name "tie_[[$iterm getInst] getName]_[regsub -all {\W} [[$iterm getMTerm] getName] _]"
             set inst [odb::dbInst_create $block $tie $name]
             set new_net [odb::dbNet_create $block $name]
@@ -65,6 +65,11 @@ proc split_tie_nets {} {
             $iterm disconnect
             $iterm connect $new_net
             incr split
+        }
+        if {[llength [$net getITerms]] == 1} {
+            set old [[lindex [$net getITerms] 0] getInst]
+            odb::dbNet_destroy $net
+            odb::dbInst_destroy $old
         }
     }
     puts "hops: $split tied tile pins given their own tie cell"

@@ -92,11 +92,20 @@ $(eval $(call pnr_stage,$(TOP_DIR),route,repair,$(TOP_DIR)/repair.odb,$(TOP_FLOW
 $(eval $(call pnr_stage,$(TOP_DIR),final,route,$(TOP_DIR)/route.odb,$(TOP_FLOW)/final.tcl $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/bumps.tcl $(TOP_SHARED),$(LIB_FAST)))
 
 # layout and picture
-# the memories stay black boxes with their LEF alone
-$(TOP_DIR)/final/$(TOP).gds: export GDS_ALLOW_EMPTY = fakeram.*
-$(TOP_DIR)/final/$(TOP).gds: $(TOP_DIR)/final.odb $(TILE_GDS)
+# the memories have no layout of their own, so they go into the GDS as black boxes that
+# hold the pins and obstructions of their LEF
+MEMORY_BOXES := $(TOP_DIR)/final/memory_boxes.gds
+
+$(MEMORY_BOXES): $(MEMORY_LEFS) $(TOP_FLOW)/memory_boxes.py
+	@mkdir -p $(@D)
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(LYT_TEMPLATE) \
+	  --output $(@D)/memory_boxes.lyt --lef-files $(TECH_LEF) --reference-dir $(@D) --use-relative-paths
+	@$(KLAYOUT) -zz -rd tech=$(@D)/memory_boxes.lyt -rd lefs="$(abspath $(MEMORY_LEFS))" -rd gds_file=$@ \
+	  -r $(TOP_FLOW)/memory_boxes.py > $(@D)/memory_boxes.log 2>&1 || (cat $(@D)/memory_boxes.log; rm -f $@; exit 1)
+
+$(TOP_DIR)/final/$(TOP).gds: $(TOP_DIR)/final.odb $(TILE_GDS) $(MEMORY_BOXES)
 	@echo "gds: $@"
-	@$(call stream_gds,$(TOP),$(TOP_DIR)/final/$(TOP).def,$@,$(TECH_LEF) $(SC_LEFS) $(MEMORY_LEFS) $(TILE_LEF),$(SC_GDS) $(TILE_GDS))
+	@$(call stream_gds,$(TOP),$(TOP_DIR)/final/$(TOP).def,$@,$(TECH_LEF) $(SC_LEFS) $(MEMORY_LEFS) $(TILE_LEF),$(SC_GDS) $(TILE_GDS) $(MEMORY_BOXES))
 
 runs/top_route.png: $(TOP_DIR)/final.odb $(FLOW_COMMON)/picture.tcl
 	@EXTRA_LEFS="$(MEMORY_LEFS) $(TILE_LEF)" $(call picture,$(TOP_DIR)/final/$(TOP).def,$(TOP_DIR)/route.png)
