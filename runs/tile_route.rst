@@ -70,8 +70,22 @@ repair them too.
 Sign-off
 ========
 
-Of the whole run, 25 checks passed, and seven had nothing to judge. The timing
-figures are below, from ``build/signoff_runs/tile_full/report.json``.
+The first whole run passed 25 checks, and seven had nothing to judge. Two failed,
+and neither was the layout's:
+
+- ``structure``: 12 inputs are never read. They are lane 7 of the east decision inputs
+  (``e_dec_valid[7]``, ``e_dec_last[7]``, ``e_dec_best[15:14]`` and
+  ``e_dec_bits[63:56]``), which no west lane carries on. The tile's sign-off
+  configuration now lists them.
+- ``record``: the project had no ``runs/signoff.csv`` row for the tile. A run with
+  ``--record`` wrote it, with the same figures.
+
+The GDS was then streamed again by the flow's own KLayout script, which writes no time
+stamps, so that the same DEF always gives the same file. ``strmxor`` found no
+difference between its GDS and one streamed from the same DEF by the platform's
+script. The second whole run, on the same DEF and that GDS,
+ended with ``SIGNOFF PASS mlsd_tile: 27 passed``. Its figures are below, from
+``build/signoff_runs/tile_full/report.json``, and equal those of the first run.
 
 ===============================  ==========
 Figure                           Value
@@ -88,17 +102,33 @@ power (workload, TT)             11.3 mW
 die                              76.248 x 92.6 um
 ===============================  ==========
 
-Two checks failed, and neither is the layout's:
-
-- ``structure``: 12 inputs are never read. They are lane 7 of the east decision inputs
-  (``e_dec_valid[7]``, ``e_dec_last[7]``, ``e_dec_best[15:14]`` and
-  ``e_dec_bits[63:56]``), which no west lane carries on.
-- ``record``: the project had no ``runs/signoff.csv`` row for the tile.
+No violation was left after the routed run, so no ECO stage was written.
 
 The DRC deck ran on 36 of the die's 80 windows and found no marker outside the rules
 that stock blocks break. LVS traced the GDS's metal and vias to the cells' pins and
 extracted no device. The drop is static and assumes ideal supplies on the 17 M6 pin
 shapes of each rail.
+
+Views
+=====
+
+The views are in ``build/mlsd_tile/views``, each Liberty file written in a session
+with its corner alone and from the constraints without a driving cell.
+
+=========================  ================================================
+File                       Content
+=========================  ================================================
+``mlsd_tile.lef``          abstract, 76.248 x 92.6 um, 248 west pins on M4
+                           at the heights of their east twins, VDD and VSS
+                           on 17 M6 straps each
+``mlsd_tile_SS.lib``,      timing at SS, TT and FF; clock to
+``_TT.lib``, ``_FF.lib``   ``w_dec_valid[0]`` 361, 254 and 193 ps at the
+                           smallest load
+``mlsd_tile_*.spef``       extracted wires, one file a corner from the one
+                           set of RC rules
+``mlsd_tile.v``            routed netlist without fill and taps
+``mlsd_tile.sdc``          the constraints as timed, with the tree built
+=========================  ================================================
 
 Not checked here: the tile in the top's flat timing, and the views against the
 routed tile in the top's session.
