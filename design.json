@@ -65,7 +65,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_min +verilator+rand+reset+2",
+      "+test=ring_cycles",
+      "+test=directed",
+      "+test=shift_update",
+      "+test=bursts +seed=3",
+      "+test=overflow",
+      "+test=taps_change",
+      "+test=noisy",
+      "+test=ring_update"
     ]
   },
   "spec": "doc/specification.rst",
