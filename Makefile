@@ -6,6 +6,7 @@ include flow/tile/tile.mk
 -include flow/top/top.mk
 include scripts/ci.mk
 -include scripts/netlist_sim.mk
+include scripts/signoff.mk
 
 .DEFAULT_GOAL := all
 
