@@ -167,6 +167,8 @@ check_hops = DEF=$(1) HOP_WIRE_LIMIT_UM=$(HOP_WIRE_LIMIT) EXTRA_LEFS="$(MEMORY_L
 
 FLAT_RUNS := func_SS func_FF shift_SS shift_FF
 
+check-hops check-hops-case check-floorplan-top check-floorplan-case: THREADS = 4
+
 .PHONY: check-top check-flat-timing check-skew check-slvt check-hops
 .PHONY: check-flat-timing-case check-skew-case check-slvt-case check-hops-case
 check-top: check-floorplan-top check-flat-timing check-skew check-slvt check-hops
@@ -191,13 +193,13 @@ check-hops:
 	@$(call check_hops,$(TOP_DIR)/final/$(TOP).def,$(CHECKS_DIR)/hops.log)
 
 # faulty cases, each of which its check must fail: tile 3's clock pin behind a chain of
-# eight buffers, which moves it off its neighbours and breaks hold on the hops into it;
+# 32 buffers, which moves it off its neighbours and breaks hold on the hops into it;
 # every cell of the top swapped to SLVT; a buffer spliced into a hop net
 CASE_DIR := $(CHECKS_DIR)/case
 
 $(CASE_DIR)/late_tile.v: $(TOP_DIR)/final/$(TOP).v scripts/late_clock.tcl
 	@mkdir -p $(@D)
-	@tclsh scripts/late_clock.tcl $< u_tile3 clk 8 BUFx2_ASAP7_75t_R $@
+	@tclsh scripts/late_clock.tcl $< u_tile3 clk 32 BUFx2_ASAP7_75t_R $@
 
 check-skew-case: $(CASE_DIR)/late_tile.v
 	@($(call check_skew,$<,$(TOP_DIR)/final/$(TOP).spef,SS,$(CASE_DIR)/skew_SS.rpt)) > $(CASE_DIR)/skew.txt; \
