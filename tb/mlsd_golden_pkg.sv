@@ -78,6 +78,7 @@ package mlsd_golden_pkg;
   endfunction
 
   function automatic int lowest_minimum(input int metric [4]);
+    /* verilator no_inline_task */
     for (int s = 0; s < 4; s++) begin
       bit minimum;
       minimum = 1'b1;
@@ -91,6 +92,7 @@ package mlsd_golden_pkg;
   endfunction
 
   function automatic int branch_metric(input int sample, input int field_re, input int field_im, input int shift);
+    /* verilator no_inline_task */
     int g_re;
     int g_im;
     int energy;
@@ -104,6 +106,7 @@ package mlsd_golden_pkg;
 
   function automatic void detect_block(input block_words_t samples, input tap_set_t taps, input int shift,
                               input int init, output decisions_t decisions, output int best);
+    /* verilator no_inline_task */
     int pm [4];
     int older [4][SPAN+2];
     int next_pm [4];
@@ -161,6 +164,7 @@ package mlsd_golden_pkg;
   endfunction
 
   function automatic block_output_t traceback(input decisions_t decisions, input int best);
+    /* verilator no_inline_task */
     block_output_t words;
     int state;
     words = '0;
@@ -175,6 +179,7 @@ package mlsd_golden_pkg;
 
   function automatic block_output_t decode_block(input block_words_t samples, input tap_set_t taps,
                                                  input int shift, input int init);
+    /* verilator no_inline_task */
     decisions_t decisions;
     int best;
     detect_block(samples, taps, shift, init, decisions, best);
@@ -190,10 +195,12 @@ package mlsd_golden_pkg;
   endfunction
 
   function automatic int random_range(inout int unsigned state, input int low, input int high);
+    /* verilator no_inline_task */
     return low + int'(next_random(state) % (high - low + 1));
   endfunction
 
   function automatic logic [63:0] random_word(inout int unsigned state);
+    /* verilator no_inline_task */
     logic [63:0] word;
     word[31:0] = next_random(state);
     word[63:32] = next_random(state);
@@ -203,6 +210,7 @@ package mlsd_golden_pkg;
   // samples of a symbol sequence through the detector's own field model, with uniform noise
   function automatic block_words_t channel_block(inout int unsigned state, input tap_set_t taps,
                                                  input int shift, input int noise);
+    /* verilator no_inline_task */
     block_words_t words;
     int symbol [BLOCK + SPAN + 2];
     int field_re;
@@ -233,6 +241,7 @@ package mlsd_golden_pkg;
 
   // carrier and h0, h1 as given, older taps drawn with magnitudes from older_low to older_high
   function automatic tap_set_t channel_taps(inout int unsigned state, input int older_low, input int older_high);
+    /* verilator no_inline_task */
     tap_set_t set;
     int magnitude;
     set = '0;
@@ -245,6 +254,37 @@ package mlsd_golden_pkg;
                       random_range(state, -older_high, older_high));
     end
     return set;
+  endfunction
+
+  // next word of a symbol stream through the same field model; history holds the last SPAN+2
+  // symbols, the newest in bits 1:0
+  function automatic logic [63:0] channel_word(inout int unsigned state, inout logic [2*(SPAN+2)-1:0] history,
+                                               input tap_set_t taps, input int shift, input int noise);
+    /* verilator no_inline_task */
+    logic [63:0] word;
+    int field_re;
+    int field_im;
+    int g_re;
+    int g_im;
+    int sample;
+    for (int r = 0; r < 8; r++) begin
+      history = {history[2*(SPAN+1)-1:0], 2'(random_range(state, 0, 3))};
+      field_re = tap_re(taps, 0);
+      field_im = tap_im(taps, 0);
+      for (int i = 0; i <= SPAN + 1; i++) begin
+        field_re += tap_re(taps, i + 1) * level(int'(history[2*i +: 2]));
+        field_im += tap_im(taps, i + 1) * level(int'(history[2*i +: 2]));
+      end
+      g_re = saturate9(field_re >>> shift);
+      g_im = saturate9(field_im >>> shift);
+      sample = ((g_re * g_re + g_im * g_im) >> 8) + random_range(state, -noise, noise);
+      if (sample < 0)
+        sample = 0;
+      if (sample > 255)
+        sample = 255;
+      word[8*r +: 8] = sample[7:0];
+    end
+    return word;
   endfunction
 
 endpackage

@@ -91,7 +91,7 @@ module mlsd_tb;
   tap_set_t channel_set;
   int       channel_shift;
   int       channel_noise;
-  int       channel_history [SPAN + 2];
+  logic [2*(SPAN+2)-1:0] channel_history;
 
   logic [31:0] start_probe;
 
@@ -489,31 +489,8 @@ module mlsd_tb;
 
   // traffic
 
-  function automatic logic [63:0] channel_word();
-    logic [63:0] word;
-    int field_re;
-    int field_im;
-    int sample;
-    for (int r = 0; r < 8; r++) begin
-      for (int i = SPAN + 1; i > 0; i--)
-        channel_history[i] = channel_history[i-1];
-      channel_history[0] = random_range(random_state, 0, 3);
-      field_re = tap_re(channel_set, 0);
-      field_im = tap_im(channel_set, 0);
-      for (int i = 0; i <= SPAN + 1; i++) begin
-        field_re += tap_re(channel_set, i + 1) * level(channel_history[i]);
-        field_im += tap_im(channel_set, i + 1) * level(channel_history[i]);
-      end
-      field_re = saturate9(field_re >>> channel_shift);
-      field_im = saturate9(field_im >>> channel_shift);
-      sample = ((field_re * field_re + field_im * field_im) >> 8) + random_range(random_state, -channel_noise, channel_noise);
-      if (sample < 0)
-        sample = 0;
-      if (sample > 255)
-        sample = 255;
-      word[8*r +: 8] = sample[7:0];
-    end
-    return word;
+  function automatic logic [63:0] next_channel_word();
+    return channel_word(random_state, channel_history, channel_set, channel_shift, channel_noise);
   endfunction
 
   function automatic void new_channel(input int older_low, input int older_high, input int noise);
@@ -521,7 +498,7 @@ module mlsd_tb;
     channel_shift = random_range(random_state, 1, 2);
     channel_noise = noise;
     for (int i = 0; i < SPAN + 2; i++)
-      channel_history[i] = random_range(random_state, 0, 3);
+      channel_history[2*i +: 2] = 2'(random_range(random_state, 0, 3));
   endfunction
 
   // tap words queued for the next cycles of generated traffic
@@ -566,7 +543,7 @@ module mlsd_tb;
     sent = 0;
     phase = 0;
     burst = 0;
-    word = channel_word();
+    word = next_channel_word();
     while ((sent < word_count && !stop_feed) || tap_queue_word.size() > 0) begin
       case (rate)
         RATE_WORKLOAD: sv = (phase % 4) != 3;
@@ -587,7 +564,7 @@ module mlsd_tb;
         phase++;
         if (sv) begin
           sent++;
-          word = channel_word();
+          word = next_channel_word();
         end
         if (tv) begin
           void'(tap_queue_word.pop_front());
@@ -1173,12 +1150,12 @@ module mlsd_tb;
       event_set[i] = channel_taps(random_state, 5, 25);
     end
     pattern = 0;
-    word = channel_word();
+    word = next_channel_word();
     for (int i = 0; i < 4; i++) begin
       while (stream.size() < STRIDE_WORDS * event_block[i] + BLOCK_WORDS - 1) begin
         port_cycle(pattern % 4 != 3, word, 1'b0, 2'd0, '0, accepted);
         if (pattern % 4 != 3)
-          word = channel_word();
+          word = next_channel_word();
         pattern++;
       end
       for (int q = 0; q < 3; q++)
@@ -1187,7 +1164,7 @@ module mlsd_tb;
         idle_cycles(1);
       port_cycle(1'b1, word, 1'b1, 2'd3, event_set[i][192 +: 64], accepted);
       event_cycle[i] = core_cycle;
-      word = channel_word();
+      word = next_channel_word();
       if (arrival.size() != event_block[i] + 1 || arrival[event_block[i]] != core_cycle)
         fail($sformatf("bench: block %0d did not arrive with the commit", event_block[i]));
     end
