@@ -1,4 +1,4 @@
-include = "signoff/mlsd_top.limits.toml"
+include = ["signoff/mlsd_top.limits.toml", "signoff/mlsd_top_bumps.toml"]
 design = "design.json"
 patience = 3
 
@@ -62,3 +62,8 @@ reason = "scan flops are swapped in and stitched in the layout flow"
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 reason = "asynchronous reset pins, each synchronized in its own domain"
+
+# the committed feed points must follow the routed top
+[[rebuilt]]
+committed = "signoff/mlsd_top_bumps.toml"
+built = "build/mlsd_top/final/bump_sources.toml"
