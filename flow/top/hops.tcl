@@ -35,7 +35,8 @@ proc release_hop_nets {} {
 
 # split_tie_nets: every tile pin that is tied gets a tie cell of its own, so that no tie
 # net runs along the tile row; the cells are placed by the global placement next to the
-# pins they hold, and a shared tie left with no load is removed
+# pins they hold, and a shared tie left with no load is removed; a net must not share
+# its cell's name, which a netlist reader takes as one identifier
 proc split_tie_nets {} {
     set block [ord::get_db_block]
     set split 0
@@ -56,7 +57,7 @@ proc split_tie_nets {} {
         foreach iterm $pins {
             set name "tie_[[$iterm getInst] getName]_[regsub -all {\W} [[$iterm getMTerm] getName] _]"
             set inst [odb::dbInst_create $block $tie $name]
-            set new_net [odb::dbNet_create $block $name]
+            set new_net [odb::dbNet_create $block "[string trimright $name _]_net"]
             foreach term [$inst getITerms] {
                 if {[$term isOutputSignal]} {
                     $term connect $new_net
