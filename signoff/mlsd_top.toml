@@ -67,3 +67,17 @@ reason = "asynchronous reset pins, each synchronized in its own domain"
 [[rebuilt]]
 committed = "signoff/mlsd_top_bumps.toml"
 built = "build/mlsd_top/final/bump_sources.toml"
+
+# hand-planted faults in the top's own units; they stand in for the mutant check,
+# which cannot run on this RTL (see signoff/pending)
+[[fault]]
+patch = "tests/faults/decision_byte_swap.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/tap_commit_without_mask.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ring_update_lost.patch"
+fails = "bench"
