@@ -10,12 +10,12 @@ CI_TARGETS := model-test bench-tile bench-top tile-place tile-check tile-equiv c
 model-test:
 	python3 -m pytest -q tests/test_model.py
 
-# lock, design description and testbench of each level
+# lock, design description, testbench, coverage and mutants of each level
 bench-tile:
-	signoff run signoff/mlsd_tile.toml --only lock,design,bench --out $(SIGNOFF_RUNS)/ci_tile_bench
+	signoff run signoff/mlsd_tile.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_RUNS)/ci_tile_bench
 
 bench-top:
-	signoff run signoff/mlsd_top.toml --only lock,design,bench --out $(SIGNOFF_RUNS)/ci_top_bench
+	signoff run signoff/mlsd_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_RUNS)/ci_top_bench
 
 # constraints and taps of each placed level
 early-tile: tile-place
