@@ -463,7 +463,8 @@ module mlsd_tb;
     image_block = int'(loaded[35:20]);
   endtask
 
-  // status changes reach the ring's copy within 16 ring cycles; -1 leaves a field unchecked and
+  // status changes reach the ring's copy within 16 ring cycles, and the chain loads it two cycles
+  // into the access; -1 leaves a field unchecked and
   // MODEL takes the port model's count
   localparam int MODEL = -2;
 
@@ -471,7 +472,7 @@ module mlsd_tb;
                               output int image_block);
     int drops;
     int discard_count;
-    ring_wait(20);
+    ring_wait(16);
     read_status(drops, discard_count, image_block);
     if (want_discards == MODEL)
       want_discards = discards;
@@ -1012,18 +1013,21 @@ module mlsd_tb;
     int discard_count;
     int reference;
     int previous_block;
+    int delay;
     bit arrived;
     logic [35:0] loaded;
 
     power_up(100, 8);
     new_channel(5, 25, 10);
 
-    // core reset at each clk cycle of an image transfer, from before its request until it is idle
+    // core reset at each clk cycle of an image transfer, from before its request until it is idle, and
+    // once long after it
     shift = channel_shift + 1;
     ring_access({32'd0, shift[3:0]}, 1'b0, loaded);
     taken_count = 0;
     default_count = 0;
-    for (int delay = 0; delay < 96; delay++) begin
+    for (int trial = 0; trial <= 96; trial++) begin
+      delay = (trial < 96) ? trial : 400;
       ring_wait(4);
       fork
         begin
@@ -1050,6 +1054,8 @@ module mlsd_tb;
         if (landed < 0)
           fail($sformatf("reset %0d cycles into the transfer: the block used neither shift %0d nor the default",
                          delay, shift));
+        else if (delay == 400 && landed != 0)
+          fail("an image that reached the core before its reset was not replaced by the default");
         else
           image_landed(0, landed);
         if (landed == shift)
@@ -1063,14 +1069,14 @@ module mlsd_tb;
 
     // core reset of minimum length at each clk cycle of the status handshake
     reference = ring_cycle;
-    for (int delay = 0; delay < 90; delay++) begin
+    for (int offset = 0; offset < 90; offset++) begin
       while (ring_cycle < reference + 60)
         @(negedge ring_clk);
-      repeat (delay)
+      repeat (offset)
         @(negedge clk);
       core_reset(64);
       reference = ring_cycle;
-      discard_count = 1 + delay % 4;
+      discard_count = 1 + offset % 4;
       for (int i = 0; i < discard_count; i++)
         queue_word(3, random_word(random_state));
       fork
@@ -1082,8 +1088,8 @@ module mlsd_tb;
     // ring reset of minimum length at each ring cycle of the status handshake; the core keeps its image
     shift = channel_shift;
     settle_shift(shift, 0, discard_count);
-    for (int delay = 0; delay < 10; delay++) begin
-      ring_wait(delay);
+    for (int offset = 0; offset < 10; offset++) begin
+      ring_wait(offset);
       ring_reset(6);
       check_status(0, discard_count, 0, image_block);
     end
@@ -1096,10 +1102,10 @@ module mlsd_tb;
     stop_feed = 1'b0;
     fork
       feed_channel(NEVER, RATE_EIGHTH);
-      for (int delay = 0; delay < 12; delay++) begin
-        shift = (delay % 2 == 0) ? 2 : 1;
+      for (int offset = 0; offset < 12; offset++) begin
+        shift = (offset % 2 == 0) ? 2 : 1;
         ring_access({32'd0, shift[3:0]}, 1'b1, loaded);
-        ring_wait(delay);
+        ring_wait(offset);
         ring_reset(6);
         check_status(0, discard_count, -1, image_block);
         if (image_block != previous_block) begin
@@ -1108,7 +1114,7 @@ module mlsd_tb;
         end else begin
           image_kept();
         end
-        if (delay == 11)
+        if (offset == 11)
           stop_feed = 1'b1;
       end
     join
