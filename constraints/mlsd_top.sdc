@@ -67,10 +67,10 @@ if {$mode eq "shift"} {
     set_input_delay {*}$core -max 500 [get_ports tap_*]
     set_input_delay {*}$core -max 500 [get_ports scan_en]
     set_output_delay {*}$core -max 400 [get_ports dec_*]
-    # the core chains carry data only in shift mode, so at speed they get the whole period
+    # the core chains carry data only in shift mode, so at speed they get nearly the whole period
     # from the clock edge, enough for the wire to tile 7 and back
-    set_input_delay {*}$core -max 0 $core_scan_in
-    set_output_delay {*}$core -max 0 $core_scan_out
+    set_input_delay {*}$core -max 50 $core_scan_in
+    set_output_delay {*}$core -max 50 $core_scan_out
 }
 set_input_delay {*}$core -min 0 [get_ports {smp_* tap_* scan_en}]
 set_input_delay {*}$core -min 0 $core_scan_in

@@ -34,7 +34,7 @@ gds = "build/mlsd_tile/final/mlsd_tile.gds"
 lib = { slow = "build/mlsd_tile/views/mlsd_tile_SS.lib", typical = "build/mlsd_tile/views/mlsd_tile_TT.lib", fast = "build/mlsd_tile/views/mlsd_tile_FF.lib" }
 
 # scan ports in functional mode: the ring chain runs on ring_clk, and the core chains carry
-# no data at speed, so they are timed from the clock edge over the whole period
+# no data at speed, so they are timed over nearly the whole period
 [[timing.port]]
 name = "scan_in[19]"
 modes = ["func"]
@@ -48,8 +48,8 @@ output_ns = [0.0, 5.0]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.05]
+output_ns = [0.0, 0.05]
 
 [[inserted]]
 hold = { scan_en = 0 }
