@@ -579,10 +579,9 @@ module mlsd_tb;
 
   logic [131:0] stim_lines [$];
 
-  function automatic bit read_lines(input string name, input int digits, output logic [131:0] lines [$]);
+  function automatic bit read_lines(input string name, output logic [131:0] lines [$]);
     int fd;
     logic [131:0] value;
-    string text;
     lines.delete();
     fd = $fopen(name, "r");
     if (fd == 0) begin
@@ -601,7 +600,7 @@ module mlsd_tb;
 
   function automatic int read_value(input string name);
     logic [131:0] lines [$];
-    if (!read_lines(name, 1, lines))
+    if (!read_lines(name, lines))
       return 0;
     return int'(lines[0]);
   endfunction
@@ -609,7 +608,7 @@ module mlsd_tb;
   function automatic void read_words(input string name);
     logic [131:0] lines [$];
     file_words.delete();
-    if (!read_lines(name, 4, lines))
+    if (!read_lines(name, lines))
       return;
     foreach (lines[i])
       file_words.push_back(lines[i][15:0]);
@@ -693,8 +692,11 @@ module mlsd_tb;
   endtask
 
   // program the shift and wait for the status to name the first block that uses it
+  // the ring's status copy may be unknown for 16 ring cycles after the resets, and the access would
+  // shift it out on ring_out
   task automatic settle_shift(input int shift, input int want_drops, input int want_discards);
     int image_block;
+    ring_wait(16);
     program_shift(shift);
     check_status(want_drops, want_discards, -1, image_block);
     image_landed(image_block, shift);
@@ -729,7 +731,7 @@ module mlsd_tb;
   task automatic start_file_case(input string name);
     int cfg;
     power_up(100, 8);
-    void'(read_lines({"tests/cases/", name, ".stim.hex"}, 33, stim_lines));
+    void'(read_lines({"tests/cases/", name, ".stim.hex"}, stim_lines));
     cfg = read_value({"tests/cases/", name, ".cfg.hex"});
     settle_shift(cfg, 0, 0);
     read_words({"tests/cases/", name, ".dec.hex"});
@@ -1023,6 +1025,7 @@ module mlsd_tb;
     // core reset at each clk cycle of an image transfer, from before its request until it is idle, and
     // once long after it
     shift = channel_shift + 1;
+    ring_wait(16);
     ring_access({32'd0, shift[3:0]}, 1'b0, loaded);
     taken_count = 0;
     default_count = 0;
@@ -1131,7 +1134,6 @@ module mlsd_tb;
     tap_set_t event_set [4];
     tap_set_t overwritten;
     logic [63:0] junk;
-    int phase;
     int pattern;
     bit accepted;
     logic [63:0] word;
@@ -1244,7 +1246,6 @@ module mlsd_tb;
   task automatic test_ring_update();
     int image_block;
     int first_shift;
-    int shift;
     logic [35:0] loaded;
 
     start_channel(5, 25, 10);

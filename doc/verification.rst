@@ -1,0 +1,279 @@
+==============================
+bardiglio-mlsd verification
+==============================
+
+The block is verified by two self-checking testbenches written from
+*bardiglio-mlsd detector specification* and *bardiglio-mlsd ports and
+registers*: ``mlsd_tb`` (``tb/mlsd_tb.sv``) drives ``mlsd_top`` at its ports,
+and ``mlsd_tile_tb`` (``tb/mlsd_tile_tb.sv``) drives one ``mlsd_tile``. Both
+use ``mlsd_golden_pkg`` (``tb/mlsd_golden_pkg.sv``), a behavioral copy of the
+rules of Detection and Traceback and output, and both compare against the
+reference model's cases in ``tests/cases/``. Neither bench looks inside the
+design, writes files or overrides a parameter.
+
+Checking
+========
+
+The golden package computes the decision bytes, the best end state and the 24
+output words of a block from its samples, its tap set and its shift. ``SPAN``
+is taken from ``mlsd_pkg``, so the golden follows the design's size. Every run
+that replays a model case first checks that the golden gives the case's own
+output files, so the two references agree before the design is judged.
+
+The top bench keeps a port model of the current core epoch: the accepted
+sample words, the tap staging words and presence mask, the current set, the
+discard count, and for each block its arrival cycle and latched set. The shift
+of each block comes from a schedule of images. Where the landing of an update
+cannot be predicted, the blocks after it wait until the ring's
+``image_block`` names the first block that used the new image. Every
+``dec_data`` word is compared with the golden's word as soon as its block is
+known, and also with the model's file where the run replays one.
+
+The tile bench schedules every bus word and every expected lane-0 word by cycle
+before the run starts, and checks lane 0 in every cycle: a decision where one is
+due, none elsewhere, and ``bits``, ``last`` and ``best`` exact.
+
+Port timing
+===========
+
+Inputs change at the falling edge of their clock. Outputs are sampled a quarter
+period later, so that a missing hop register shows up as a value one cycle
+early. Resets change one eighth of a period after a falling edge, away from any
+rising edge, and the edges after a rise are counted from there.
+
+The ring is accessed by the sequence of *bardiglio-mlsd ports and registers*,
+section Configuration ring: one cycle with ``ring_en`` low, 36 cycles of
+shifting while the loaded bits are read from ``ring_out``, and a last cycle with
+``ring_upd`` high where an update is wanted. A status check waits 20 ring
+cycles before the access, which covers the 16 cycles in which a change must
+reach the ring's copy.
+
+Top-level runs
+==============
+
+Each run is one plusargs entry, and signoff adds ``+period_ns=1``. The ring
+clock runs at 10 ns.
+
+===============================================  ======================================================  =============
+Plusargs                                         Content                                                 Answers
+===============================================  ======================================================  =============
+``+test=workload``                               workload case, 70 blocks at 6 samples per cycle, bit    R2
+                                                 for bit against the model file; throughput figure and
+                                                 latency check; activity for power
+``+test=reset_core``                             core reset in mid-traffic, junk on both ports during    R3, R5
+                                                 the reset and the two edges after it, a sample word
+                                                 and a tap word in the first accepting cycle, the image
+                                                 back to its default, counts cleared, a new shift
+                                                 aligned by ``image_block``
+``+test=reset_ring``                             ring reset in mid-traffic with the traffic and image    R3
+                                                 kept, a ring access in the first accepting ring cycle,
+                                                 status refreshed
+``+test=reset_min +verilator+rand+reset+2        both resets at their minimum length together from a     S4
++seed=3``                                        random start, then each alone and both together in
+                                                 mid-traffic, each with an access in its first cycle
+``+test=ring_cycles``                            a core reset in each ``clk`` cycle of an image          R3, S4
+                                                 transfer, a minimum core reset in each ``clk`` cycle of
+                                                 the status handshake, a ring reset in each ring cycle
+                                                 of both
+``+test=directed``                               36 blocks at one word per cycle, a commit in the cycle  R1, R4, R11
+                                                 of a block's last word in each bank phase, a short and
+                                                 an out-of-order set, a tap word written twice
+``+test=shift_update``                           shift_update case with an update in mid-traffic,        R10
+                                                 matched with the model file that ``image_block`` names
+``+test=bursts +seed=2``                         bursts of up to 100 words at one word per cycle and
+                                                 gaps of up to 80 cycles
+``+test=overflow``                               one word per cycle until the drop count saturates,
+                                                 sticky drops, then a core reset and a clean stream
+``+test=taps_change``                            taps_change case, bit for bit, two discards             R4, R11
+``+test=noisy +seed=4``                          noisy case, then its words again with random gaps for   S2
+                                                 40 blocks so that slots are reused
+``+test=ring_update``                            a second update 5 to 9 ring cycles after the first, an  S3
+                                                 update with ``ring_en`` high, and two updates during a
+                                                 core reset
+===============================================  ======================================================  =============
+
+Workload and throughput
+-----------------------
+
+The workload run prints ``FIGURE symbols_per_cycle``, the decided symbols
+between the first output words of blocks 16 and 48 over the cycles between
+them, with ``FIGURE steady_start_ns`` and ``FIGURE steady_end_ns`` for that
+window. It also fails when any block from block 8 on leaves 32 or more cycles
+later after its arrival than block 8 did, because a traceback that falls
+behind adds to the latency of every later block.
+
+Resets
+------
+
+A word offered while the core is in reset, or at the first two rising edges
+after ``rst_n`` rises, must not be taken. These cycles carry a valid sample
+word and a tap word 3 of random data, so a word taken early shifts the stream
+and shows as a wrong output, and a tap word taken early shows as a discard in
+the status.
+
+``dec_valid`` may still be high in the first three cycles after ``rst_n``
+falls, while the two synchronizer flops and the output register drain. Words
+seen then must match the expected output. From the fourth cycle until the first
+block after the reset, ``dec_valid`` must be low and may not be unknown.
+
+The first ring access after a ring reset must read the default shift in bits
+3:0. Bits 35:4 may hold the defaults, the last status before the latest core
+reset, or the current status, because the copy may be old for 16 ring cycles
+after the reset.
+
+In ring_cycles, a core reset during an image transfer may leave either the
+update or the default, as *bardiglio-mlsd ports and registers* allows. The run
+decides which from the first block after the reset, fails when the block
+matches neither, and prints how often each occurred. A ring reset during an
+image transfer must leave the old image or the update, and ``image_block``
+tells which.
+
+Directed cases
+--------------
+
+The 36 blocks at one word per cycle keep every slot busy with a waiting block
+for a whole frame. Blocks ``k`` and ``k + 32`` then share a global slot one
+frame apart, and their first output words must be at most 1040 cycles apart. A
+window left idle with a block waiting would add at least 32 cycles. The check
+that each sample word reaches the tile a cycle before its first use is made in
+the tile bench, whose ports show it.
+
+Each commit in an arrival cycle is placed so that the arrival cycles fall in
+the four phases modulo 4 from the first accepting cycle, which are the four
+bank phases. The run fails if a block's output would be the same with the new
+set, because the case could then not tell the two rules apart.
+
+The noisy run fails if neither of two wrong step-0 states (older decisions of
+symbol 3, or path metrics of 0, 100, 200 and 300) changes the output of any of
+its blocks.
+
+Tile runs
+=========
+
+====================  ============================================================
+Plusargs              Content
+====================  ============================================================
+``+test=channel``     tile_channel case, 8 blocks
+``+test=random``      tile_random case, 8 blocks with saturation and wrap
+``+test=noisy``       8 generated blocks with strong older taps and noise, with a
+                      check that the wrong step-0 states change decisions
+``+test=reset``       a tile reset in mid-block in three slots, then four blocks
+                      in a new phase modulo 4
+====================  ============================================================
+
+Blocks go into all four slots, with back-to-back blocks in one slot and
+periods in which a slot is idle. Local slot ``j`` gets word 0 at cycle
+``c0 = base + 256j + 1024p``, as the top's schedule gives tile 0, and a seed
+other than 1 draws the slots and periods at random. The four tap words go in
+random order at random cycles from ``c0 + 1`` to ``c0 + 16``. Every cycle
+without a word for the tile carries a random word for another tile, or none.
+The east decision lanes carry random values in every cycle.
+
+Every hop is checked in every cycle after reset: each east output equals the
+west input of the cycle before, ``sel`` rotated by one place, lanes 0 to 6 from
+the east on lanes 1 to 7 of the west outputs one cycle later, and ``e_rst_n``
+one cycle after ``w_rst_n``.
+
+After a tile reset, lane 0 must match up to the cycle after the reset reaches
+the tile's own reset, may still carry a correct word for ``D_TILE`` more
+cycles, and must then be idle until the next block.
+
+Running
+=======
+
+The benches run in Verilator as signoff runs them, from the project's root,
+with the design files of ``design.json`` or ``designs/mlsd_tile.json`` and
+the bench files::
+
+    verilator --binary --timing -Wno-fatal CELLS -f top.f --top-module mlsd_tb -Mdir build/bench/top
+    build/bench/top/Vmlsd_tb +test=workload +period_ns=1
+
+``CELLS`` is the kit's cell model that holds ``ICGx1_ASAP7_75t_R``
+(``$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v``),
+which signoff supplies by itself. The same files run in the project's
+simulator (see ``tools/``).
+
+The plusarg ``+verilator+rand+reset+2`` takes effect: a bench variable without
+an initializer prints as ``00000000`` without it and as a random value with it.
+
+Results
+=======
+
+All runs below were made on the RTL as committed with these benches, in
+Verilator 5.046 and in the project's simulator (four-state). Every run ends
+with ``BENCH PASS`` in both. The times are Verilator's on one thread and leave
+out the build of about 40 seconds.
+
+========================================  ============  =============  ======
+Top run                                   Core cycles   Words checked  Time
+========================================  ============  =============  ======
+workload                                  5,777         1,680          0.2 s
+reset_core                                7,198         1,996          0.3 s
+reset_ring                                4,208         936            0.1 s
+reset_min (random start)                  7,738         890            0.3 s
+ring_cycles                               250,005       3,936          6.9 s
+directed                                  6,704         1,488          0.2 s
+shift_update                              3,920         384            0.1 s
+bursts                                    8,627         960            0.3 s
+overflow                                  8,014         1,248          0.3 s
+taps_change                               4,047         384            0.1 s
+noisy                                     9,680         1,152          0.3 s
+ring_update                               12,868        216            0.3 s
+========================================  ============  =============  ======
+
+The twelve runs take 9.5 seconds together. The workload run prints
+``FIGURE symbols_per_cycle 6.0000``, with a latency of 1433 cycles from
+arrival to first output word at block 8 and at block 69. In the shift_update
+run ``image_block`` named block 9. In ring_cycles the update survived 33 of the
+96 core resets during the transfer, and the default was kept in the others and
+in the reset long after it. In the overflow run 137 words had been dropped 1500
+cycles into the burst, and the count read 255 at its end.
+
+=========  ===========================  ========================================
+Tile run   Decisions checked            Hop cycles checked
+=========  ===========================  ========================================
+channel    2,048                        3,640
+random     2,048                        3,640
+noisy      2,048                        3,656
+reset      1,509                        3,809
+=========  ===========================  ========================================
+
+The tile runs also pass with seeds 2 and 3, which draw the slots, periods and
+phase at random. In the four-state simulator, reset_min was also run with the
+design's registers starting from random values (seeds 3 and 7), and passed.
+
+Checks seen to fail
+-------------------
+
+Each check below was seen to fail once, on a copy of the RTL with one fault put
+in by hand. The tile bench's checks were tried on a behavioral stand-in of the
+tile in the same way. None of these copies is kept.
+
+==============================================  ===============================
+Fault                                           Failing run and first report
+==============================================  ===============================
+word 3 commits without word 2                   directed (discards 0, not 2),
+                                                taps_change (block 5 word 0)
+drop count wraps instead of saturating          overflow (drops 196, not 255)
+image not returned to its default by a core     reset_core (block 0 word 0),
+reset                                           ring_cycles
+``image_block`` one block late                  shift_update, reset_ring
+``ring_upd`` taken while ``ring_en`` is high    ring_update (``image_block`` 6,
+                                                not 5)
+core reset synchronizer one flop short          reset_core, reset_min (a tap
+                                                word taken before the third
+                                                edge counted as a discard)
+a commit in the arrival cycle applied to the    directed (block 38),
+arriving block                                  taps_change (block 3)
+tile: lane 0 one cycle late                     channel
+tile: ``sel`` rotated the wrong way             channel
+tile: path metrics or older decisions carried   noisy, channel
+over from the slot's previous block
+tile: a reset that leaves blocks running        reset
+tile: east lanes passed on without a register   channel
+==============================================  ===============================
+
+A requester reset that ignores the synchronized acknowledge was also tried in
+the status crossing. It changed nothing at the ports, because the request still
+waits for a low acknowledge, and both ring_cycles and reset_min passed.
+
