@@ -44,9 +44,12 @@ rising edge, and the edges after a rise are counted from there.
 The ring is accessed by the sequence of *bardiglio-mlsd ports and registers*,
 section Configuration ring: one cycle with ``ring_en`` low, 36 cycles of
 shifting while the loaded bits are read from ``ring_out``, and a last cycle with
-``ring_upd`` high where an update is wanted. A status check waits 20 ring
-cycles before the access, which covers the 16 cycles in which a change must
-reach the ring's copy.
+``ring_upd`` high where an update is wanted. A status check starts its access
+16 ring cycles after the change it checks, so the chain loads the copy 17
+cycles after it, next to the 16-cycle bound of Configuration ring. After
+power-up the bench also waits 16 ring cycles before its first access, because
+until the first status transfer the copy holds no snapshot and a four-state
+simulation shifts unknown bits out on ``ring_out``.
 
 Top-level runs
 ==============
@@ -58,8 +61,8 @@ clock runs at 10 ns.
 Plusargs                                         Content                                                 Answers
 ===============================================  ======================================================  =============
 ``+test=workload``                               workload case, 70 blocks at 6 samples per cycle, bit    R2
-                                                 for bit against the model file; throughput figure and
-                                                 latency check; activity for power
+                                                 for bit against the model file, with the throughput
+                                                 figure, the latency check and the activity for power
 ``+test=reset_core``                             core reset in mid-traffic, junk on both ports during    R3, R5
                                                  the reset and the two edges after it, a sample word
                                                  and a tap word in the first accepting cycle, the image
@@ -98,9 +101,10 @@ Workload and throughput
 The workload run prints ``FIGURE symbols_per_cycle``, the decided symbols
 between the first output words of blocks 16 and 48 over the cycles between
 them, with ``FIGURE steady_start_ns`` and ``FIGURE steady_end_ns`` for that
-window. It also fails when any block from block 8 on leaves 32 or more cycles
-later after its arrival than block 8 did, because a traceback that falls
-behind adds to the latency of every later block.
+window. It also fails when the latency from arrival to first output word of
+any block from block 8 on exceeds that of block 8 by 32 cycles or more,
+because a traceback that falls behind adds to the latency of every later
+block.
 
 Resets
 ------
@@ -214,14 +218,14 @@ reset_min (random start)                  7,738         890            0.3 s
 ring_cycles                               250,005       3,936          6.9 s
 directed                                  6,704         1,488          0.2 s
 shift_update                              3,920         384            0.1 s
-bursts                                    8,627         960            0.3 s
+bursts                                    5,037         960            0.2 s
 overflow                                  8,014         1,248          0.3 s
 taps_change                               4,047         384            0.1 s
 noisy                                     9,680         1,152          0.3 s
 ring_update                               12,868        216            0.3 s
 ========================================  ============  =============  ======
 
-The twelve runs take 9.5 seconds together. The workload run prints
+The twelve runs take about 10 seconds together. The workload run prints
 ``FIGURE symbols_per_cycle 6.0000``, with a latency of 1433 cycles from
 arrival to first output word at block 8 and at block 69. In the shift_update
 run ``image_block`` named block 9. In ring_cycles the update survived 33 of the

@@ -553,7 +553,7 @@ module mlsd_tb;
         RATE_EIGHTH:   sv = (phase % 8) == 0;
         default: begin
           if (burst == 0)
-            burst = random_range(random_state, -160, 96);
+            burst = random_range(random_state, -80, 100);
           sv = burst > 0;
           burst += (burst > 0) ? -1 : 1;
         end
