@@ -57,43 +57,66 @@ Top-level runs
 Each run is one plusargs entry, and signoff adds ``+period_ns=1``. The ring
 clock runs at 10 ns.
 
-===============================================  ======================================================  =============
-Plusargs                                         Content                                                 Answers
-===============================================  ======================================================  =============
-``+test=workload``                               workload case, 70 blocks at 6 samples per cycle, bit    R2
-                                                 for bit against the model file, with the throughput
-                                                 figure, the latency check and the activity for power
-``+test=reset_core``                             core reset in mid-traffic, junk on both ports during    R3, R5
-                                                 the reset and the two edges after it, a sample word
-                                                 and a tap word in the first accepting cycle, the image
-                                                 back to its default, counts cleared, a new shift
-                                                 aligned by ``image_block``
-``+test=reset_ring``                             ring reset in mid-traffic with the traffic and image    R3
-                                                 kept, a ring access in the first accepting ring cycle,
-                                                 status refreshed
-``+test=reset_min +verilator+rand+reset+2        both resets at their minimum length together from a     S4
-+seed=3``                                        random start, then each alone and both together in
-                                                 mid-traffic, each with an access in its first cycle
-``+test=ring_cycles``                            a core reset in each ``clk`` cycle of an image          R3, S4
-                                                 transfer, a minimum core reset in each ``clk`` cycle of
-                                                 the status handshake, a ring reset in each ring cycle
-                                                 of both
-``+test=directed``                               36 blocks at one word per cycle, a commit in the cycle  R1, R4, R11
-                                                 of a block's last word in each bank phase, a short and
-                                                 an out-of-order set, a tap word written twice
-``+test=shift_update``                           shift_update case with an update in mid-traffic,        R10
-                                                 matched with the model file that ``image_block`` names
-``+test=bursts +seed=2``                         bursts of up to 100 words at one word per cycle and
-                                                 gaps of up to 80 cycles
-``+test=overflow``                               one word per cycle until the drop count saturates,
-                                                 sticky drops, then a core reset and a clean stream
-``+test=taps_change``                            taps_change case, bit for bit, two discards             R4, R11
-``+test=noisy +seed=4``                          noisy case, then its words again with random gaps for   S2
-                                                 40 blocks so that slots are reused
-``+test=ring_update``                            a second update 5 to 9 ring cycles after the first, an  S3
-                                                 update with ``ring_en`` high, and two updates during a
-                                                 core reset
-===============================================  ======================================================  =============
+.. list-table::
+   :header-rows: 1
+   :widths: 30 55 15
+
+   * - Plusargs
+     - Content
+     - Answers
+   * - ``+test=workload``
+     - workload case, 70 blocks at 6 samples per cycle, bit for bit against the
+       model file, with the throughput figure, the latency check and the
+       activity for power
+     - R2
+   * - ``+test=reset_core``
+     - core reset in mid-traffic, junk on both ports during the reset and the
+       two edges after it, a sample word and a tap word in the first accepting
+       cycle, the image back to its default, counts cleared, a new shift
+       aligned by ``image_block``
+     - R3, R5
+   * - ``+test=reset_ring``
+     - ring reset in mid-traffic with the traffic and image kept, a ring access
+       in the first accepting ring cycle, status refreshed
+     - R3
+   * - ``+test=reset_min +verilator+rand+reset+2``
+     - both resets at their minimum length together from a random start, then
+       each alone and both together in mid-traffic, each with an access in its
+       first cycle
+     - S4
+   * - ``+test=ring_cycles``
+     - a core reset in each ``clk`` cycle of an image transfer, a minimum core
+       reset in each ``clk`` cycle of the status handshake, a ring reset in
+       each ring cycle of both
+     - R3, S4
+   * - ``+test=directed``
+     - 36 blocks at one word per cycle, a commit in the cycle of a block's last
+       word in each bank phase, a short and an out-of-order set, a tap word
+       written twice
+     - R1, R4, R11
+   * - ``+test=shift_update``
+     - shift_update case with an update in mid-traffic, matched with the model
+       file that ``image_block`` names
+     - R10
+   * - ``+test=bursts +seed=3``
+     - bursts of up to 100 words at one word per cycle and gaps of up to 80
+       cycles
+     - 
+   * - ``+test=overflow``
+     - one word per cycle until the drop count saturates, sticky drops, then a
+       core reset and a clean stream
+     - 
+   * - ``+test=taps_change``
+     - taps_change case, bit for bit, two discards
+     - R4, R11
+   * - ``+test=noisy``
+     - noisy case, then its words again with random gaps for 40 blocks so that
+       slots are reused
+     - S2
+   * - ``+test=ring_update``
+     - a second update 5 to 9 ring cycles after the first, an update with
+       ``ring_en`` high, and two updates during a core reset
+     - S3
 
 Workload and throughput
 -----------------------
@@ -154,16 +177,17 @@ its blocks.
 Tile runs
 =========
 
-====================  ============================================================
-Plusargs              Content
-====================  ============================================================
-``+test=channel``     tile_channel case, 8 blocks
-``+test=random``      tile_random case, 8 blocks with saturation and wrap
-``+test=noisy``       8 generated blocks with strong older taps and noise, with a
-                      check that the wrong step-0 states change decisions
-``+test=reset``       a tile reset in mid-block in three slots, then four blocks
-                      in a new phase modulo 4
-====================  ============================================================
+==========================  ======================================================
+Plusargs                    Content
+==========================  ======================================================
+``+test=channel``           tile_channel case, 8 blocks
+``+test=random``            tile_random case, 8 blocks with saturation and wrap
+``+test=noisy +seed=1``     8 generated blocks with strong older taps and noise,
+                            with a check that the wrong step-0 states change
+                            decisions
+``+test=reset +seed=2``     a tile reset in mid-block in three slots, then four
+                            blocks in a new phase modulo 4
+==========================  ======================================================
 
 Blocks go into all four slots, with back-to-back blocks in one slot and
 periods in which a slot is idle. Local slot ``j`` gets word 0 at cycle
@@ -218,10 +242,10 @@ reset_min (random start)                  7,738         890            0.3 s
 ring_cycles                               250,005       3,936          6.9 s
 directed                                  6,704         1,488          0.2 s
 shift_update                              3,920         384            0.1 s
-bursts                                    5,037         960            0.2 s
+bursts                                    5,267         960            0.2 s
 overflow                                  8,014         1,248          0.3 s
 taps_change                               4,047         384            0.1 s
-noisy                                     9,680         1,152          0.3 s
+noisy                                     9,520         1,152          0.4 s
 ring_update                               12,868        216            0.3 s
 ========================================  ============  =============  ======
 
@@ -239,12 +263,13 @@ Tile run   Decisions checked            Hop cycles checked
 channel    2,048                        3,640
 random     2,048                        3,640
 noisy      2,048                        3,656
-reset      1,509                        3,809
+reset      1,517                        3,808
 =========  ===========================  ========================================
 
-The tile runs also pass with seeds 2 and 3, which draw the slots, periods and
-phase at random. In the four-state simulator, reset_min was also run with the
-design's registers starting from random values (seeds 3 and 7), and passed.
+The channel and random runs also pass with seeds 2 and 3, which draw the
+slots, periods and phase at random. In the four-state simulator, reset_min was
+also run with the design's registers starting from random values (seeds 3 and
+7), and passed.
 
 Checks seen to fail
 -------------------
