@@ -200,7 +200,8 @@ module mlsd_tile_tb;
 
   // schedule
 
-  function automatic void schedule_block(input int b, input int slot, input int c0, input int cut);
+  function automatic void schedule_block(input int b, input int slot, input int c0, input int cut,
+                                         input int lead_word);
     int order [4];
     int offset [4];
     int swap;
@@ -235,6 +236,14 @@ module mlsd_tile_tb;
     offset[1] = random_range(random_state, offset[0] + 1, 8);
     offset[2] = random_range(random_state, offset[1] + 1, 12);
     offset[3] = random_range(random_state, offset[2] + 1, 16);
+    if (lead_word >= 0) begin
+      for (int q = 1; q < 4; q++)
+        if (order[q] == lead_word) begin
+          order[q] = order[0];
+          order[0] = lead_word;
+        end
+      offset[0] = 1;
+    end
     for (int q = 0; q < 4; q++) begin
       c = c0 + offset[q];
       if (c >= cut - 2)
@@ -330,7 +339,7 @@ module mlsd_tile_tb;
       end
     end
     for (int b = 0; b < count; b++)
-      schedule_block(b, slot[b], base + 256 * slot[b] + 1024 * period[b], cut);
+      schedule_block(b, slot[b], base + 256 * slot[b] + 1024 * period[b], cut, -1);
   endfunction
 
   function automatic logic [7:0] rotate_sel(input logic [7:0] sel);
@@ -376,7 +385,7 @@ module mlsd_tile_tb;
     base = random_range(random_state, 20, 60);
     reset_start = base + 768 + random_range(random_state, 40, 240);
     for (int b = 0; b < 4; b++)
-      schedule_block(b, b, base + 256 * b, reset_start + 2);
+      schedule_block(b, b, base + 256 * b, reset_start + 2, -1);
     reset_end = reset_start + random_range(random_state, 3, 12);
     for (int c = reset_start; c < reset_end; c++)
       rst_low[c] = 1'b1;
@@ -385,8 +394,30 @@ module mlsd_tile_tb;
     while ((restart - base) % 4 == 0)
       restart++;
     for (int b = 4; b < 8; b++)
-      schedule_block(b, b - 4, restart + 256 * (b - 4) + 1024 * ((b - 4) % 2), NEVER);
+      schedule_block(b, b - 4, restart + 256 * (b - 4) + 1024 * ((b - 4) % 2), NEVER, -1);
     $display("tile reset in cycles %0d to %0d, blocks restart at cycle %0d", reset_start, reset_end - 1, restart);
+  endfunction
+
+  // Slot j takes blocks 2j and 2j + 1 in periods j and j + 1, and the other slots stay idle in
+  // between, so the second block's tap words rewrite a shadow that is still tagged j while the
+  // first block runs its last steps. Word 0 goes first with the other shift, to change those steps.
+  function automatic void plan_shadow();
+    tap_set_t taps;
+    int shift;
+    int base;
+    block_count = 8;
+    for (int b = 0; b < block_count; b++) begin
+      taps = channel_taps(random_state, 40, 70);
+      shift = 1 + b % 2;
+      taps[63:60] = shift[3:0];
+      block_taps[b] = taps;
+      block_samples[b] = channel_block(random_state, taps, shift, 30);
+    end
+    compute_blocks(block_count);
+
+    base = random_range(random_state, 20, 60);
+    for (int b = 0; b < block_count; b++)
+      schedule_block(b, b / 2, base + 256 * (b / 2) + 1024 * (b / 2 + b % 2), NEVER, (b % 2 == 1) ? 0 : -1);
   endfunction
 
   // inputs change at the falling edge and outputs are checked a quarter period later, so that a
@@ -548,6 +579,7 @@ module mlsd_tile_tb;
       "random":  plan_file("tile_random");
       "noisy":   plan_noisy();
       "reset":   plan_reset();
+      "shadow":  plan_shadow();
       default:   fail($sformatf("unknown test %s", test_name));
     endcase
     $display("test %s seed %0d: %0d blocks, %0d cycles", test_name, seed, block_count, end_cycle);
