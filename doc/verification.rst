@@ -187,6 +187,8 @@ Plusargs                    Content
                             decisions
 ``+test=reset +seed=2``     a tile reset in mid-block in three slots, then four
                             blocks in a new phase modulo 4
+``+test=shadow +seed=3``    8 generated blocks, two in successive periods in each
+                            slot with no other block between them
 ==========================  ======================================================
 
 Blocks go into all four slots, with back-to-back blocks in one slot and
@@ -196,6 +198,14 @@ other than 1 draws the slots and periods at random. The four tap words go in
 random order at random cycles from ``c0 + 1`` to ``c0 + 16``. Every cycle
 without a word for the tile carries a random word for another tile, or none.
 The east decision lanes carry random values in every cycle.
+
+In the shadow run, slot ``j`` takes blocks ``2j`` and ``2j + 1`` in periods
+``j`` and ``j + 1``. No other slot has a block between them, so the second
+block's tap words overwrite a shadow that is still tagged ``j`` while the first
+block runs its last steps. Word 0 of the second block goes first, in cycle
+``c0 + 1``, and the two blocks use shifts 1 and 2. An active set that is loaded
+from the shadow outside its copy cycle therefore changes the first block's
+decision bytes from about step 249 on.
 
 Every hop is checked in every cycle after reset: each east output equals the
 west input of the cycle before, ``sel`` rotated by one place, lanes 0 to 6 from
@@ -264,6 +274,7 @@ channel    2,048                        3,640
 random     2,048                        3,640
 noisy      2,048                        3,656
 reset      1,517                        3,808
+shadow     2,048                        5,981
 =========  ===========================  ========================================
 
 The channel and random runs also pass with seeds 2 and 3, which draw the
@@ -305,4 +316,40 @@ tile: east lanes passed on without a register   channel
 A requester reset that ignores the synchronized acknowledge was also tried in
 the status crossing. It changed nothing at the ports, because the request still
 waits for a low acknowledge, and both ring_cycles and reset_min passed.
+
+Tile mutants
+------------
+
+The sign-off mutant check draws 30 mutants of the tile over all modules and 20
+more in its control logic. It was run with the tile's first four runs and again
+with the shadow run added, on the same draw.
+
+=======  ===========  ===========
+Draw     Four runs    Five runs
+=======  ===========  ===========
+all      29 of 30     29 of 30
+control  19 of 20     20 of 20
+=======  ===========  ===========
+
+Two more mutants of the draw over all modules were proved equivalent. The
+shadow run catches mutant 97, which inverts the copy term in the clock-gate
+enable of slot 1's active set (``rtl/mlsd_tile_taps.sv``, line 117). While the
+shadow is tagged 1, that set then follows it in every cycle but the copy cycle.
+With seed 3 the run fails with six wrong decision bytes and a wrong best end
+state in block 2, the first of slot 1. It also failed with every other seed
+from 1 to 40, with 2 to 8 errors. Tap words of the next slot cannot show the
+mutant, because the shadow's tag changes with the first of them.
+
+Mutant 30 survives. It holds slot 0's select at 1 in the clock-gate enable of
+its sample word 2 (``rtl/mlsd_tile_samples.sv``, line 47), so that this word
+loads the bus in every cycle in which the slot's write position is 2. No
+traffic that keeps the cycles of *bardiglio-mlsd detector specification*,
+section Tile interface timing, can show it. While the write position rests on a
+word, that word holds word ``i - 2``, where ``i`` is the last word written and
+the count runs on from the slot's previous block. The last step that reads
+word ``i - 2`` has its head cycle at ``c0 + 32i + j - 4``, before word ``i``
+arrives at ``c0 + 33i``, and the word is written again before it is next read.
+A copy of the RTL with a probe on this word found no read of a loaded word in
+the five runs, nor in 195 more (all five tests, seeds 2 to 40) that made
+243,775 such loads. The copy is not kept.
 
