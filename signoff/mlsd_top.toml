@@ -68,6 +68,31 @@ reason = "asynchronous reset pins, each synchronized in its own domain"
 committed = "signoff/mlsd_top_bumps.toml"
 built = "build/mlsd_top/final/bump_sources.toml"
 
+# handshakes of the configuration ring: each request and acknowledge enters the other
+# domain through a two-flop synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.image_acknowledge", "u_config.status_request", "u_ring.image_request", "u_ring.status_acknowledge"]
+reason = "four-phase request and acknowledge of the image and status transfers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.status_data"]
+to = ["u_ring.status_copy"]
+reason = "status held stable while its request is high, taken after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.image_data"]
+to = ["u_config.shift"]
+reason = "image held stable while its request is high, taken after the synchronized request"
+
+# bits 63:60 of a tap word carry no value and are ignored at the port
+[[allow]]
+what = "unread_input"
+names = ["tap_data[60]", "tap_data[61]", "tap_data[62]", "tap_data[63]"]
+reason = "a tap word holds three 20-bit values in bits 59:0, and bits 63:60 are ignored"
+
 # hand-planted faults in the top's own units; they stand in for the mutant check,
 # which cannot run on this RTL (see signoff/pending)
 [[fault]]
