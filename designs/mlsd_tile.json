@@ -40,7 +40,8 @@
       "+test=channel",
       "+test=random",
       "+test=noisy +seed=1",
-      "+test=reset +seed=2"
+      "+test=reset +seed=2",
+      "+test=shadow +seed=3"
     ]
   },
   "spec": "doc/specification.rst",
