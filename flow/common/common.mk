@@ -28,7 +28,7 @@ FORCE:
 # environment, so only changed content reruns it
 define pnr_stage
 $(1)/$(2).key: $(1)/$(3).key FORCE
-	@$$(STAMP) $$@ "$$(PNR_VERSION) $$(DONT_USE_CELLS) $(6)" $$< $(5)
+	@$$(STAMP) $$@ "$$(PNR_VERSION) $$(DONT_USE_CELLS) threads $$(THREADS) $(6)" $$< $(5)
 
 $(1)/$(2).odb: $(1)/$(2).key | $(4)
 	@mkdir -p $(1)/logs

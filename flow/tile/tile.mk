@@ -10,6 +10,8 @@ TILE_NETLIST := $(TILE_DIR)/synth/$(TILE).v
 TILE_VIEWS   := $(foreach corner,SS TT FF,$(TILE_DIR)/views/$(TILE)_$(corner).lib) \
   $(TILE_DIR)/views/$(TILE).lef
 
+# the layout repeats exactly only at one thread count, so the tile's is fixed
+$(TILE_DIR)/%: override THREADS = 8
 $(TILE_DIR)/%: export DESIGN      = $(TILE)
 $(TILE_DIR)/%: export RESULTS     = $(TILE_DIR)
 $(TILE_DIR)/%: export FLOW_DESIGN = $(TILE_FLOW)

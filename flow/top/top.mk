@@ -23,7 +23,8 @@ TILE_LIB_FAST    := $(wildcard $(TILE_VIEWS)/mlsd_tile_FF.lib)
 TILE_GDS         := $(BUILD)/mlsd_tile/final/mlsd_tile.gds
 PROVISIONAL_SIZE := 69.0 92.6
 
-$(TOP_DIR)/%: THREADS = 4
+# the layout repeats exactly only at one thread count, so the top's is fixed
+$(TOP_DIR)/%: override THREADS = 4
 $(TOP_DIR)/%: export DESIGN          = $(TOP)
 $(TOP_DIR)/%: export RESULTS         = $(TOP_DIR)
 $(TOP_DIR)/%: export FLOW_DESIGN     = $(TOP_FLOW)
