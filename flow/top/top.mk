@@ -94,7 +94,7 @@ $(eval $(call pnr_stage,$(TOP_DIR),final,route,$(TOP_DIR)/route.odb,$(TOP_FLOW)/
 
 # layout and picture
 # the memories have no layout of their own, so they go into the GDS as black boxes that
-# hold the pins and obstructions of their LEF
+# hold the pins of their LEF
 MEMORY_BOXES := $(TOP_DIR)/final/memory_boxes.gds
 
 $(MEMORY_BOXES): $(MEMORY_LEFS) $(TOP_FLOW)/memory_boxes.py
