@@ -168,7 +168,7 @@ check_hops = DEF=$(1) HOP_WIRE_LIMIT_UM=$(HOP_WIRE_LIMIT) EXTRA_LEFS="$(MEMORY_L
 
 FLAT_RUNS := func_SS func_FF shift_SS shift_FF
 
-check-hops check-hops-case check-floorplan-top check-floorplan-case: THREADS = 4
+check-hops check-hops-case check-floorplan-top check-floorplan-case check-memory-edges: THREADS = 4
 
 .PHONY: check-top check-flat-timing check-skew check-slvt check-hops
 .PHONY: check-flat-timing-case check-skew-case check-slvt-case check-hops-case
@@ -192,6 +192,18 @@ check-slvt:
 check-hops:
 	@mkdir -p $(CHECKS_DIR)
 	@$(call check_hops,$(TOP_DIR)/final/$(TOP).def,$(CHECKS_DIR)/hops.log)
+
+# the platform's deck on a window around each memory's pin column, which the sign-off's
+# sample of windows can miss; its copy runs on one thread, one window to each
+MEMORY_EDGE_DIR   := $(CHECKS_DIR)/memory_edges
+MEMORY_EDGE_RULES := M4.S.2
+
+.PHONY: check-memory-edges
+check-memory-edges:
+	@mkdir -p $(MEMORY_EDGE_DIR)
+	@sed 's/^threads(.*)/threads(1)/' $(PLATFORM_DIR)/drc/asap7.lydrc > $(MEMORY_EDGE_DIR)/asap7.lydrc
+	@$(KLAYOUT) -zz -rd gds=$(TOP_DIR)/final/$(TOP).gds -rd design=$(TOP) -rd deck=$(MEMORY_EDGE_DIR)/asap7.lydrc \
+	  -rd klayout=$(KLAYOUT) -rd jobs=$(THREADS) -rd rules="$(MEMORY_EDGE_RULES)" -rd out=$(MEMORY_EDGE_DIR) -r $(TOP_FLOW)/memory_edges.py
 
 # faulty cases, each of which its check must fail: tile 3's clock pin behind a chain of
 # 32 buffers, which moves it off its neighbours and breaks hold on the hops into it;
