@@ -18,6 +18,10 @@ set rows        [expr {int(($die_height - 2 * $core_bottom) / $row_height)}]
 set core_height [expr {$rows * $row_height}]
 set cell_area   [scan_cell_area]
 set sites       [expr {int(ceil($cell_area / $utilization / $core_height / $site_width))}]
+if {$core_sites ne {}} {
+    puts [format "floorplan: %d sites by utilization, %d frozen" $sites $core_sites]
+    set sites $core_sites
+}
 set core_width  [expr {$sites * $site_width}]
 set die_width   [expr {$core_width + 2 * $core_margin_x}]
 

@@ -1,6 +1,9 @@
 # floorplan
 # the tile and the top's 5.4 um clock corridor above it make up the 98 um strip
 set utilization   0.58
+# the outline was frozen at RTL freeze from the first placed utilization: 1372 sites give
+# the 76.248 um die that 58% gave, and an empty value sizes the core from utilization again
+set core_sites    1372
 set die_height    92.6
 set core_margin_y 1.08
 set core_margin_x 1.08

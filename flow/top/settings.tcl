@@ -1,8 +1,9 @@
 # floorplan
 # the strip is the tile's height plus the clock corridor above the tile row; the top
-# region's width follows from its utilization unless it is frozen in region_width
+# region's width follows from its utilization unless it is frozen in region_width, as it
+# has been since RTL freeze at the width that 52% gave
 set utilization    0.52
-set region_width   {}
+set region_width   260.982
 set corridor       5.4
 set tile_channel   5.4
 set east_end       5.4
