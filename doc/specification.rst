@@ -721,6 +721,31 @@ The strip's length is the sum of its regions:
 265 + 5.4 + 8 x 69 + 7 x 5.4 + 5.4 = 865.6 um, about 866 um. Its height is the
 tile's 92.6 um and the 5.4 um corridor, 98 um. The ratio is 8.8 to 1.
 
+Outline at RTL freeze
+---------------------
+
+The RTL is frozen, and the outline with it, at the widths that the starting
+utilizations gave in the first placements of the complete design (run records
+*Tile: clock tree, routing and sign-off* and *Top level: clock tree, routing
+and GDS merge*). The tile's cells take 3,873.5 um² once every flop is its scan
+twin, which at 58% in the 90.18 um high core needs 1,372 sites of 0.054 um, a
+core of 74.088 um and a die of 76.248 x 92.6 um (7,060.6 um²). The top region's
+cells (2,595.3 um² with scan) and memories (10,705.3 um²) at 52% over the
+98.01 um height need 260.974 um, rounded up to 260.982 um on the site grid.
+The strip is then that region, eight tiles with a 5.4 um channel west of each
+(each channel widened to the routing grid), and the 5.4 um east margin.
+
+=============  ===================  ============
+Level          Die (um)             Area (um²)
+=============  ===================  ============
+``mlsd_tile``  76.248 x 92.6        7,060.6
+``mlsd_top``   919.62 x 98.01       90,132
+=============  ===================  ============
+
+The tile is 7.2 um wider than the plan's 69 um because ``SPAN`` is 9 and the
+cells are larger than estimated, so the strip is 919.6 um long, a ratio of 9.4
+to 1.
+
 Tile area
 ---------
 
