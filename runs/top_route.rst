@@ -7,7 +7,8 @@ tile's routed views (LEF of 76.248 x 92.6 um, Liberty for SS, TT and FF, netlist
 parasitics). The die is 919.62 x 98.01 um, wider than the planned 866 um because the
 routed tile is 76.2 um wide instead of 69 um. Detailed routing ended with no violation,
 and ``check_antennas`` found none. The GDS holds the standard cells and the tile's GDS
-as instances, and each memory as a black box with the pins and obstructions of its LEF.
+as instances, and each memory as a black box with the pins of its LEF (see
+*Top level: M4 spacing at the memory pins* for how the supply pins are drawn).
 
 .. image:: top_route.png
 

@@ -6,11 +6,15 @@ set report [env_value CHECK_REPORT]
 file mkdir [file dirname $report]
 set tiles [load_flat $corner $mode]
 
-# slack of each check
+# slack of each check between registers
+# port budgets count from the mean clock arrival of one level's own registers, which
+# the flat session cannot reproduce once the tiles' registers join the mean, so paths
+# to and from ports are left to each level's sign-off
 set failures {}
-set lines [list "flat timing, mode $mode, corner $corner, [llength $tiles] tiles annotated"]
+set lines [list "flat timing, mode $mode, corner $corner, [llength $tiles] tiles annotated, register to register"]
+set registers [all_registers]
 foreach {check side} {setup max hold min} {
-    set paths [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack]
+    set paths [find_timing_paths -from $registers -to $registers -path_delay $side -group_path_count 1 -sort_by_slack]
     if {[llength $paths] == 0} {
         lappend failures "$check: no path was timed"
         continue
@@ -27,8 +31,8 @@ foreach {check side} {setup max hold min} {
 set file [open $report w]
 puts $file [join $lines "\n"]
 close $file
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
+report_checks -from $registers -to $registers -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
+report_checks -from $registers -to $registers -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
 
 foreach line $lines {
     puts $line
