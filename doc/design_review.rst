@@ -9,11 +9,13 @@ the design's own hazards. Each fault that could be shown with a failing case is
 listed below, with the fix taken into the plan and the run that covers it. Rows
 R1 to R11 come from the first review. Rows S1 to S4 come from a second review of
 the fixed plan, and their fixes are rules of *bardiglio-mlsd detector
-specification* in the section named.
+specification* in the section named. Row D1 was found later, by reasoning while
+the clock plan was written into the specification, and changes the plan's clock
+structure.
 
-Bench runs are named as ``mlsd_top bench, run test=NAME``. A covering run marked
-planned does not exist yet, and one marked in the bench exists but is not
-claimed to pass here.
+Bench runs are named as ``mlsd_top bench, run test=NAME``. The state gives the
+result of the covering run in the whole sign-off runs and project checks named
+in the README.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +38,7 @@ claimed to pass here.
      - ``mlsd_top`` bench, run test=directed (all 32 slots busy at the full
        rate, with an assertion that each sample word is at the tile a cycle
        before its first use), and the ``mlsd_tile`` bench
-     - planned
+     - passes (``mlsd_top`` bench and ``mlsd_tile`` bench, every run)
    * - R2
      - A decision memory port carried 32 writes and 224 traceback reads in 256
        cycles. One stall per block left traceback further behind with each
@@ -46,7 +48,7 @@ claimed to pass here.
        port is busy at most 144 of 256 cycles.
      - run test=workload (at least 64 blocks at 6 symbols per cycle, with a
        check that no engine's backlog grows)
-     - planned
+     - passes (6.0000 symbols per cycle over 64 blocks)
    * - R3
      - A core reset alone during a status handshake left a stale acknowledge
        high. The next transfer then completed at once, and the ring kept an
@@ -59,7 +61,7 @@ claimed to pass here.
      - runs test=reset_core, test=reset_ring and test=ring_cycles (each reset
        in every cycle of both handshakes, checking the ring's status copy and
        the core's image)
-     - planned
+     - passes
    * - R4
      - A block's last word could wait a cycle in the write hold register, so a
        tap set committed in the same port cycle reached that block or not
@@ -70,7 +72,7 @@ claimed to pass here.
        next block.
      - run test=directed (a commit in the cycle of a block's last word, in
        each of the four bank phases), run test=taps_change
-     - planned
+     - passes
    * - R5
      - A synchronous reset did not reach registers behind a clock gate whose
        enable was low, so a packing counter left reset with its old value, or
@@ -80,7 +82,7 @@ claimed to pass here.
      - run test=reset_core (a core reset in mid-traffic, then a match with the
        model), and the four-state simulation after reset with no unknown
        control output
-     - planned
+     - passes, and the four-state reset simulation of both routed netlists passes (run record *Netlist simulations*)
    * - R6
      - With 2% of the drop at the top, a 2 x 4 cluster of decision memories
        drawing 40 mW could not stay within limit, while the tile needed far
@@ -89,7 +91,7 @@ claimed to pass here.
      - The shares are 2.5% at the top and 0.5% in the tile. The decision
        memories are split between the north and south rows.
      - the ir check of both levels, with the top fed at bump sites (layout)
-     - planned
+     - tile passes at 0.32%; top open, see ``signoff/pending``
    * - R7
      - The tile's input hold budget left out the OCV on the top tree below its
        first split (about 25 ps) and the loss of flat against block timing
@@ -101,7 +103,7 @@ claimed to pass here.
        held to the same 20 ps as neighbouring tiles. The clock pin moved to
        the middle of the strip.
      - flat timing through all eight tiles at the slow and fast corners
-     - planned
+     - passes between registers at SS and FF in both modes (``make check-flat-timing``); port paths are judged by each level's sign-off
    * - R8
      - The outline did not add up. 251 + 8 x 69 + 8 x 5.4 is 846 um, not the
        884 um stated, and tile 7's tied inputs had no room.
@@ -109,7 +111,7 @@ claimed to pass here.
      - An outline of 866 x 98 um with a 265 um top region and a 5.4 um east
        margin for the tie cells.
      - the floorplan check in CI
-     - planned
+     - passes; the outline grew to 919.6 x 98.0 um because the tile is 76.2 um wide (Outline at RTL freeze)
    * - R9
      - About 1,300 SRAM input pins with 50 ps of hold could take thousands of
        hold buffers, for which neither the top's area nor its pin channels
@@ -119,7 +121,7 @@ claimed to pass here.
        the registers that write them. Pin channels are at least 10 um wide.
      - the top's placement and clock tree run, with the count of hold buffers
        in its run record
-     - planned
+     - 11 of 15 memories lead their writers by 33 to 87 ps at FF, the other four are held by repair (run record *Top level: clock tree, routing and GDS merge*)
    * - R10
      - A shift update during traffic reached block ``k`` or ``k + 1``
        depending on synchronizer timing, which the bench cannot predict.
@@ -128,7 +130,7 @@ claimed to pass here.
        image.
      - run test=shift_update (an update in mid-traffic, with the model
        aligned by ``image_block``)
-     - planned
+     - passes
    * - R11
      - Tap words 0, 1, 3 and then 2 committed a set mixed from two writes.
      - minor
@@ -136,7 +138,7 @@ claimed to pass here.
        set is discarded and counted.
      - run test=directed (a short set and an out-of-order set), run
        test=taps_change
-     - planned
+     - passes
    * - S1
      - The top's drop analysis had no current for the eight tiles, so it could
        pass with most of the block's load missing.
@@ -145,7 +147,7 @@ claimed to pass here.
        and a tile without a power figure fails the analysis (Power).
      - the top's ir check with each tile's power as a load (layout, not run
        yet)
-     - planned
+     - the top's ir check loads each tile with its own run's 11.34 mW; the top's drop is open, see ``signoff/pending``
    * - S2
      - The trellis state at the start of a block was undefined, so a slot
        could carry metrics and survivors over from its previous block.
@@ -153,7 +155,7 @@ claimed to pass here.
      - At step 0 every path metric is 0 and every older decision is symbol 0
        (Detection).
      - run test=noisy in the ``mlsd_top`` and the ``mlsd_tile`` bench
-     - planned
+     - passes at both levels
    * - S3
      - A second ring update during an open transfer was lost, or changed the
        crossing register under the core and gave it a mixed image.
@@ -163,7 +165,7 @@ claimed to pass here.
        handshake is idle. An update during a core reset takes effect after it
        (Configuration ring).
      - run test=ring_update
-     - planned
+     - passes
    * - S4
      - No minimum reset length was given, and a short core reset left the
        status crossing broken.
@@ -172,4 +174,17 @@ claimed to pass here.
        and a held status register that does not change while its request is
        high or the core is in reset (Resets, Configuration ring).
      - runs test=reset_min and test=ring_cycles
-     - planned
+     - passes
+   * - D1
+     - The plan hung each SRAM clock pin a fixed delay after the registers that
+       write it. A later clock at the macro makes its 50 ps input hold worse by
+       that delay, so the fix would have added hold buffers instead of
+       removing them. Found while the clock plan was written into the
+       specification.
+     - serious
+     - Each SRAM is clocked a fixed delay before its writers (Clocks). The
+       write paths lose that delay from their setup budget and the read paths
+       gain it.
+     - the top's clock tree run, with each memory's lead over its writers in
+       its record, and the sign-off's hold check at FF
+     - 11 of 15 memories lead by 33 to 87 ps; top hold passes at FF
