@@ -25,8 +25,10 @@ set scan_stripes 4
 set synchronizer_first_stages {*first_stage*}
 
 # grid
+# M8 carries no signals and has straps at the M7 pitch, since at 21.6 um it held two
+# thirds of the drop to the memory pins
 set m7_pitch      5.4
-set m8_pitch      21.6
+set m8_pitch      5.4
 set m9_pitch      43.2
 set v6_cut_pitch  0.078
 set v8_cut_pitch  0.114
