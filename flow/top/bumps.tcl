@@ -40,7 +40,7 @@ proc write_bump_sources {toml nets volts} {
         puts $file "\]"
         set source [open [file rootname $toml].$net.csv w]
         foreach point $points {
-            puts $source [format "%.3f,%.3f,%.3f,%.3f" {*}$point $::bump_point_step $voltage]
+            puts $source [format "%.3f,%.3f,%.3f,%.3f" {*}$point $::bump_point_size $voltage]
         }
         close $source
         puts "bumps: [llength $points] feed points on $net"

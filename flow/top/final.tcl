@@ -26,8 +26,7 @@ report_stage final
 write_bump_sources $final/bump_sources.toml {VDD VSS} [list $supply_volts 0.0]
 
 # drop at the bump sites
-# the kit gives M8 and M9 no resistance; the memories draw the planned loads, and each tile
-# draws tile_power until its own workload power is measured
+# the kit gives M8 and M9 no resistance, so both get 0.4 ohm a square, as M7 has
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
 foreach inst [[ord::get_db_block] getInsts] {

@@ -32,8 +32,8 @@ set m8_pitch      5.4
 set m9_pitch      43.2
 set v6_cut_pitch  0.078
 set v8_cut_pitch  0.114
-set m8_resistance 8.4e-3
-set m9_resistance 8.9e-3
+set m8_resistance 10.0e-3
+set m9_resistance 10.0e-3
 
 # pins
 set side_pin_layer   M4
@@ -75,11 +75,13 @@ set signal_layers    M2-M7
 set route_iterations 64
 
 # bumps and drop
-# a 16 um pad stands on every M9 strap in each of two rows; the tile's load stands in
-# until its own workload power is measured
+# a 16 um pad stands on every M9 strap in each of two rows, fed over squares as wide as
+# the strap; each memory draws its locked macro power plus about 2.8 mW of its Liberty
+# power at the workload, and each tile its measured 11.34 mW
 set bump_layer      M9
 set bump_rows       {24.5 73.5}
 set bump_pad        16.0
 set bump_point_step 4.0
+set bump_point_size 1.6
 set supply_volts    0.7
-set macro_power     {fakeram_256x64 0.005 fakeram7_64x256 0.004 fakeram7_128x64 0.003 mlsd_tile 0.025}
+set macro_power     {fakeram_256x64 0.0078 fakeram7_64x256 0.0068 fakeram7_128x64 0.0058 mlsd_tile 0.0113}
