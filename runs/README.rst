@@ -13,6 +13,7 @@ top_place.rst      mlsd_top   legalization    none      none      none       0.0
 top_place.rst      mlsd_top   placement       +17.3     0         -6.3       0.099     none   84,416
 top_grid.rst       mlsd_top   placement       -0.1      -0.1      -5.6       0.096     none   84,416
 top_route.rst      mlsd_top   route, SPEF     -328.7    -4873.9   +25.3      none      0      90,132
+top_ir.rst         mlsd_top   route, SPEF     +54.8     0         +4.7       none      0      90,132
 tile_synth.rst     mlsd_tile  placement       +32.2     0         -32.7      0         none   6,700
 tile_synth.rst     mlsd_tile  placement       +43.8     0         -32.5      0         none   6,795
 tile_place.rst     mlsd_tile  placement       -15.8     -90.7     -44.7      0         none   6,795
