@@ -1,9 +1,10 @@
-# checks that continuous integration runs at every landing, through scripts/run_checks.sh
+# checks that continuous integration runs at every landing, through scripts/run_checks.sh;
+# the tile is taken to its views first, so that the top is placed and judged on them
 
 SIGNOFF_RUNS := $(BUILD)/signoff_runs
 
 .PHONY: model-test bench-tile bench-top early-tile early-top
-CI_TARGETS := model-test bench-tile bench-top tile-place tile-check tile-equiv check-floorplan-tile \
+CI_TARGETS := model-test bench-tile bench-top tile-place tile-check tile-equiv check-floorplan-tile tile-views \
   early-tile top-place check-floorplan-top check-floorplan-case early-top
 
 # reference model and the generated cases
