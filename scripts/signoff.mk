@@ -12,5 +12,5 @@ signoff-top: signoff-tile top-final
 	signoff run signoff/mlsd_top.toml
 
 own-checks: signoff-top
-	scripts/run_checks.sh check-top check-floorplan-tile check-floorplan-case netlist-sim netlist-sim-faults \
+	scripts/run_checks.sh check-top check-memory-edges check-floorplan-tile check-floorplan-case netlist-sim netlist-sim-faults \
 	  check-flat-timing-case check-skew-case check-slvt-case check-hops-case
