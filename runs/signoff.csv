@@ -14,16 +14,16 @@ mlsd_tile,wire_length_um,141971
 mlsd_top,bench_steady_end_ns,4236
 mlsd_top,bench_steady_start_ns,3212
 mlsd_top,bench_symbols_per_cycle,6
-mlsd_top,cell_area_um2,3185.77
+mlsd_top,cell_area_um2,3195.22
 mlsd_top,core_area_um2,90132
 mlsd_top,die_area_um2,90132
 mlsd_top,excepted_endpoints,176
 mlsd_top,exceptions,8
-mlsd_top,hold_slack_ns,0.002302
+mlsd_top,hold_slack_ns,0.00521
 mlsd_top,max_delays_ns,1
 mlsd_top,period_ns,1
-mlsd_top,power_mw,213.29
-mlsd_top,setup_slack_ns,0.010903
+mlsd_top,power_mw,213.549
+mlsd_top,setup_slack_ns,0.036366
 mlsd_top,synth_cells,15669
 mlsd_top,timed_endpoints,24060
-mlsd_top,wire_length_um,263798
+mlsd_top,wire_length_um,265187
