@@ -724,7 +724,7 @@ tile's 92.6 um and the 5.4 um corridor, 98 um. The ratio is 8.8 to 1.
 Outline at RTL freeze
 ---------------------
 
-The RTL is frozen, and the outline with it, at the widths that the starting
+The RTL is frozen at commit 539379a, the last change to ``rtl/``, and the outline with it, at the widths that the starting
 utilizations gave in the first placements of the complete design (run records
 *Tile: clock tree, routing and sign-off* and *Top level: clock tree, routing
 and GDS merge*). The tile's cells take 3,873.5 um² once every flop is its scan

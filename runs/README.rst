@@ -22,4 +22,6 @@ tile_route.rst     mlsd_tile  clock tree      +6.6      0         +15.0      non
 tile_route.rst     mlsd_tile  global route    +24.5     0         +15.0      0         none   7,061
 tile_route.rst     mlsd_tile  detailed route  +32.0     0         +14.4      0         0      7,061
 tile_route.rst     mlsd_tile  sign-off        +40.0     0         +14.0      0         0      7,061
+signoff.rst        mlsd_tile  sign-off        +40.0     0         +14.0      0         0      7,061
+signoff.rst        mlsd_top   sign-off        +36.4     0         +5.2       0         0      90,132
 =================  =========  ==============  ========  ========  =========  ========  =====  ==========
