@@ -34,14 +34,14 @@ mutants`, and the one open item is listed in [signoff/pending](signoff/pending).
 | Core clock, setup at SS (0.63 V, 100 C) | 1.0 GHz, 30 ps uncertainty, 5% OCV | +40.0 ps | +36.4 ps | whole sign-off of each level (runs/signoff.rst) |
 | Hold at SS and FF | 8 ps uncertainty | +14.0 ps (FF) | +5.2 ps (FF) | whole sign-off of each level |
 | Shift mode, 100 MHz | setup and hold | +4,598.6 / +14.0 ps | +754.4 / +5.2 ps | whole sign-off of each level |
-| Flat timing through all eight tiles | setup and hold, register to register | | func SS +32.3 / +34.8 ps, func FF +453.5 / +11.3 ps, shift SS +752.8 / +36.7 ps | `make check-flat-timing` on the final layout |
-| Skew over every register, tiles and top | 100 ps | 10.6 ps (own) | 19.7 ps (own); 24.4 ps flat at SS | sign-off; `make check-skew` (runs/top_route.rst) |
-| Skew between neighbouring tile clock pins, and tile 0 against the hop column | 20 ps | | 3.6 ps; 2.5 ps (SS), 14.8 ps (FF) | `make check-skew` (runs/top_route.rst) |
+| Flat timing through all eight tiles | setup and hold, register to register | | setup / hold: func SS +32.3 / +34.8 ps, func FF +453.5 / +11.3 ps, shift SS +752.8 / +36.7 ps, shift FF +885.1 / +13.0 ps | `make check-flat-timing` on the final layout |
+| Skew over every register, tiles and top | 100 ps | 10.6 ps (own) | 19.7 ps (own); flat over 42,015 registers 32.2 ps at SS, 15.4 ps at FF | sign-off; `make check-skew` on the final layout |
+| Skew between neighbouring tile clock pins, and tile 0 against the hop column | 20 ps | | 5.4 ps (SS), 3.5 ps (FF); 0.7 ps (SS), 3.4 ps (FF) | `make check-skew` on the final layout |
 | Port budgets | 450 / 500 / 400 ps, ring 5 ns, shift 5 ns, from the mean clock arrival | hop budgets 500 ps, -51 ps hold | met | sdc and slack checks of the whole sign-off |
-| SLVT share | at most 25% | 12.4% | 4.3% | `make check-slvt` (runs/top_route.rst) |
+| SLVT share | at most 25% | 12.4% | 4.8% | `make check-slvt` on the final layout |
 | Starting utilization | tile 58%, top region 52% | 58% (66.2% placed) | 52% (54.1% placed) | floorplan logs, `make check-floorplan` |
 | Channels between tiles | at most 10 um | | 5.4 um | `make check-floorplan` |
-| Inter-tile nets | unbuffered, under 15 um | | 2,080 nets, none buffered, longest 5.52 um | `make check-hops` (runs/top_route.rst) |
+| Inter-tile nets | unbuffered, under 15 um | | 2,080 nets, none buffered, longest 5.52 um | `make check-hops` on the final layout |
 | Static IR drop per rail | 0.5% tile, 2.5% top | 0.32% | 1.40% VDD, 0.99% VSS | whole sign-off (runs/top_ir.rst) |
 | Throughput | 6 symbols per cycle | | 6.0000 | bench run test=workload |
 | Decisions against the model | bit for bit | 5 runs pass | 12 runs pass | bench of each level |
@@ -67,40 +67,5 @@ Open items:
   signal pins as runs/top_drc.rst explains.
 - The DRC deck samples a fifth of the top's windows. The memories' pin edges are
   checked in full by `make check-memory-edges`, and the rest only in the sample.
-- The skew, SLVT and hop-net figures of the top come from the layout before the
-  last grid change (runs/top_route.rst), which moved no clock or signal net by
-  design but relaid the top's cells.
-
-## Building and testing
-
-The project needs the `signoff` command of this machine, which is its sign-off,
-and the synthesis, layout, simulation and equivalence tools that
-[tools/README.rst](tools/README.rst) names with their versions. Python 3 with
-numpy and pytest runs the reference model.
-
-| Command | What it does |
-|---|---|
-| `make ci` | the test command: model tests, both benches with coverage and mutants, both levels through placement with their constraint, supply, floorplan and scan checks, equivalence of the tile's placed netlist, and early sign-off of both levels; it ends with a line `checks: N passed, N failed` |
-| `make` | both levels to GDS and the tile's hand-off views |
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each (tile first), then the project's own checks: flat timing through all eight tiles, skew, SLVT share, hop nets, floorplan, scan shift and four-state reset simulations, each also on a faulty case |
-| `python3 tests/gen_cases.py` | regenerates the reference model's test cases in `tests/cases/` |
-
-Build outputs go to `build/`, which may be a link to a cache folder. The layout
-repeats exactly at the thread count that each level's make fragment fixes.
-
-## Layout of the repository
-
-| Folder | Content |
-|---|---|
-| `rtl/` | SystemVerilog RTL, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
-| `models/` | behavioral models of the three SRAM macros |
-| `model/` | bit-exact reference model in Python |
-| `tb/` | self-checking testbenches of the top and the tile |
-| `tests/` | case generator, generated cases, model tests, planted faults |
-| `constraints/` | SDC of both levels, by clock and interface, for the `func` and `shift` modes |
-| `flow/` | layout scripts: `common/` library, `tile/` and `top/` stages |
-| `scripts/` | the project's own checks and netlist simulations, CI and sign-off make fragments |
-| `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | the specification's limits, the sign-off configuration of each level, pending items |
-| `doc/` | specification, interface, integration notes, design review, verification plan, model |
-| `runs/` | run table and records, layout pictures, sign-off figures |
+- Current density in the grid is not judged, and the top's drop rests on
+  typical-only memory power.
