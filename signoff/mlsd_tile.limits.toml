@@ -26,3 +26,8 @@ uncertainty_ns = [0.008, 0.030]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# outline fixed at RTL freeze: 76.248 x 92.6 um, from the starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 7061.0

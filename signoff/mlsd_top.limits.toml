@@ -68,3 +68,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_symbols_per_cycle"
 min = 6.0
+
+# outline fixed at RTL freeze: 919.62 x 98.01 um, from the starting utilizations
+[[goal]]
+figure = "die_area_um2"
+max = 90132.0
