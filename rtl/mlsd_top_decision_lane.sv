@@ -102,9 +102,14 @@ module mlsd_top_decision_lane
     end
   end
 
-  // packing, the word is written in the cycle after its last byte
+  // packing, the word is written in the cycle after its last byte; each byte lane has
+  // its own constant select, so that every reader of the RTL keeps all eight lanes
   always_ff @(posedge clk) begin
-    memory_write_data[8 * byte_position +: 8] <= bits_q;
+    for (int position = 0; position < 8; position++) begin
+      if (byte_position == 3'(position)) begin
+        memory_write_data[8 * position +: 8] <= bits_q;
+      end
+    end
   end
 
   // step 255 starts a traceback once its word is written
