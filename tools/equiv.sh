@@ -1,7 +1,10 @@
 #!/bin/bash
 # equiv.sh TOP NETLIST STAGES WORK RTL...
 # proves a layout netlist equal to the RTL with scan held off; LIB_FILES names the
-# Liberty files and THREADS the threads
+# Liberty files and THREADS the threads. With REF_COMMIT set, the reference is the RTL
+# of that commit (the freeze): the sources listed are read as they stood there, and
+# BOXES names modules that stay black boxes, whose sources (BOX_SOURCES) must be
+# unchanged since that commit. CLOCKS lists the clocks (clk by default).
 set -eo pipefail
 top=$1
 netlist=$2
@@ -16,13 +19,35 @@ work=$(realpath "$work")
 mkdir -p "$work/ref" "$work/net"
 cp -r "$(realpath "$stages")" "$work/stages"
 
+source_dir=.
+box_options=""
+for box in $BOXES; do
+    box_options="$box_options --blackbox $box"
+done
+if [ -n "$REF_COMMIT" ]; then
+    for file in $BOX_SOURCES; do
+        if ! git diff --quiet "$REF_COMMIT" -- "$file"; then
+            echo "equiv: $file changed since $REF_COMMIT, so its black box does not stand for it"
+            exit 1
+        fi
+    done
+    changed=$(git diff --name-only "$REF_COMMIT" -- "$@" | tr '\n' ' ')
+    echo "equiv: reference is the RTL of $REF_COMMIT; changed since: ${changed:-none}"
+    source_dir="$work/ref_rtl"
+    for file in "$@"; do
+        mkdir -p "$source_dir/$(dirname "$file")"
+        git show "$REF_COMMIT:$file" > "$source_dir/$file"
+    done
+fi
+
 # reference without the scan outputs, which the RTL ties low
 library_options=""
 for library in $LIB_FILES; do
     library_options="$library_options --lib $library"
 done
-gatesyn ref --top "$top" $library_options --remove-port scan_out --findings "$work/ref/findings.txt" \
-    -o "$work/ref/$top.v" "$@" > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; exit 1; }
+(cd "$source_dir" && gatesyn ref --top "$top" $library_options $box_options --remove-port scan_out \
+    --findings "$work/ref/findings.txt" -o "$work/ref/$top.v" "$@") > "$work/ref.log" 2>&1 \
+    || { tail -20 "$work/ref.log"; exit 1; }
 
 # the netlist keeps scan_out as an inner wire
 python3 - "$netlist" "$work/net/$top.v" <<'EOF'
@@ -52,7 +77,8 @@ liberty_files: [${libraries#, }]
 mode: replace
 golden_x: free
 coarse_cells: true
-clock: ['clk']
+clock: [$(echo "${CLOCKS:-clk}" | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")]
+$([ -n "$CONTROL_RULE" ] && echo "control_rule: $CONTROL_RULE")
 constants: {scan_en: 0}
 hints: ['stages']
 threads: ${THREADS:-1}
