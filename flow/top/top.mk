@@ -37,7 +37,7 @@ $(TOP_DIR)/%: export TILE_LIB_SLOW := $(TILE_LIB_SLOW)
 $(TOP_DIR)/%: export TILE_LIB_FAST := $(TILE_LIB_FAST)
 
 .PHONY: top-synth top-abstract top-floorplan top-scan top-grid top-pins top-global top-stitch top-place
-.PHONY: top-cts top-repair top-route top-final
+.PHONY: top-cts top-repair top-route top-eco top-final
 top-synth:     $(TOP_NETLIST)
 top-abstract:  $(TILE_LEF)
 top-floorplan: $(TOP_DIR)/floorplan.odb
@@ -50,6 +50,7 @@ top-place:     $(TOP_DIR)/place.odb
 top-cts:       $(TOP_DIR)/cts.odb
 top-repair:    $(TOP_DIR)/repair.odb
 top-route:     $(TOP_DIR)/route.odb
+top-eco:       $(TOP_DIR)/eco.odb
 top-final:     $(TOP_DIR)/final/$(TOP).gds runs/top_route.png
 
 ALL_TARGETS += top-final
@@ -90,7 +91,8 @@ $(eval $(call pnr_stage,$(TOP_DIR),place,stitch,$(TOP_DIR)/stitch.odb,$(TOP_FLOW
 $(eval $(call pnr_stage,$(TOP_DIR),cts,place,$(TOP_DIR)/place.odb,$(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock.tcl $(TOP_SHARED) $(TILE_LIB_SLOW) $(TILE_LIB_FAST),$(LIB_FAST)))
 $(eval $(call pnr_stage,$(TOP_DIR),repair,cts,$(TOP_DIR)/cts.odb,$(TOP_FLOW)/repair.tcl $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/hops.tcl $(TOP_SHARED),$(LIB_FAST)))
 $(eval $(call pnr_stage,$(TOP_DIR),route,repair,$(TOP_DIR)/repair.odb,$(TOP_FLOW)/route.tcl $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/hops.tcl $(TOP_SHARED),$(LIB_FAST) $(FILL_CELLS)))
-$(eval $(call pnr_stage,$(TOP_DIR),final,route,$(TOP_DIR)/route.odb,$(TOP_FLOW)/final.tcl $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/bumps.tcl $(TOP_SHARED),$(LIB_FAST)))
+$(eval $(call pnr_stage,$(TOP_DIR),eco,route,$(TOP_DIR)/route.odb,$(TOP_FLOW)/eco.tcl $(FLOW_COMMON)/eco.tcl $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/hops.tcl $(TOP_SHARED),$(LIB_FAST) $(FILL_CELLS)))
+$(eval $(call pnr_stage,$(TOP_DIR),final,eco,$(TOP_DIR)/eco.odb,$(TOP_FLOW)/final.tcl $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/bumps.tcl $(TOP_SHARED),$(LIB_FAST)))
 
 # layout and picture
 # the memories have no layout of their own, so they go into the GDS as black boxes that
@@ -237,3 +239,52 @@ check-hops-case: $(TOP_DIR)/final/$(TOP).def scripts/hop_buffer.py
 	@($(call check_hops,$(CASE_DIR)/hops.def,$(CASE_DIR)/hops.log)) > $(CASE_DIR)/hops.txt; \
 	  grep -q '^FAIL  .* is buffered by' $(CASE_DIR)/hops.txt \
 	  && echo "check-hops-case: the buffered hop was found" || (cat $(CASE_DIR)/hops.txt; echo "check-hops-case: the buffered hop was missed"; exit 1)
+
+# the top's synthesized netlist proved equal to the RTL of the freeze commit, the tile
+# and the memories as black boxes whose sources must be unchanged since then
+FREEZE_COMMIT := 539379a
+
+.PHONY: top-freeze-equiv
+top-freeze-equiv: $(TOP_DIR)/freeze_equiv.log
+
+$(TOP_DIR)/freeze_equiv.log: $(TOP_NETLIST) FORCE
+	@echo "equivalence with the freeze: $(TOP_NETLIST)"
+	@REF_COMMIT=$(FREEZE_COMMIT) BOXES="mlsd_tile $(TOP_MEMORIES)" BOX_SOURCES="$(wildcard rtl/mlsd_tile*.sv)" \
+	  CLOCKS="clk ring_clk" CONTROL_RULE=off LIB_FILES="$(LIB_SLOW) $(MEMORY_LIBS)" THREADS=4 \
+	  $(EQUIV) $(TOP) $(TOP_NETLIST) $(TOP_DIR)/synth/stages $(TOP_DIR)/freeze_equiv \
+	  $(TOP_RTL) $(TILE_PORTS) > $@.tmp 2>&1 || (tail -5 $@.tmp; exit 1)
+	@grep "^equiv:" $@.tmp; tail -1 $@.tmp | cut -c1-200
+	@mv $@.tmp $@
+
+# the same proof must fail on a netlist synthesized from the RTL with the planted byte
+# swap of the decision lanes
+FREEZE_CASE := $(TOP_DIR)/freeze_case
+
+.PHONY: top-freeze-equiv-case
+top-freeze-equiv-case: $(TOP_NETLIST)
+	@rm -rf $(FREEZE_CASE) && mkdir -p $(FREEZE_CASE)/synth
+	@cp -r rtl $(FREEZE_CASE)/rtl && cp $(TOP_DIR)/synth/mlsd_tile_box.v $(FREEZE_CASE)/synth/
+	@patch -s -d $(FREEZE_CASE) -p1 < tests/faults/decision_byte_swap.patch
+	@RTL_FILES="$(addprefix $(FREEZE_CASE)/,$(TOP_RTL)) $(FREEZE_CASE)/synth/mlsd_tile_box.v" LIB_FILES="$(LIB_SLOW) $(MEMORY_LIBS)" \
+	  SYNTH_DIR=$(FREEZE_CASE)/synth DESIGN=$(TOP) SDC_FILE=$(TOP_SDC) THREADS=4 $(SYNTH) > $(FREEZE_CASE)/synth.log 2>&1 || (tail -20 $(FREEZE_CASE)/synth.log; exit 1)
+	@REF_COMMIT=$(FREEZE_COMMIT) BOXES="mlsd_tile $(TOP_MEMORIES)" BOX_SOURCES="$(wildcard rtl/mlsd_tile*.sv)" \
+	  CLOCKS="clk ring_clk" CONTROL_RULE=off LIB_FILES="$(LIB_SLOW) $(MEMORY_LIBS)" THREADS=4 \
+	  $(EQUIV) $(TOP) $(FREEZE_CASE)/synth/$(TOP).v $(FREEZE_CASE)/synth/stages $(FREEZE_CASE)/equiv \
+	  $(TOP_RTL) $(TILE_PORTS) > $(FREEZE_CASE)/equiv.log 2>&1; status=$$?; \
+	  grep -m1 "Verdict" $(FREEZE_CASE)/equiv.log | cut -c1-160; \
+	  if [ $$status -eq 1 ]; then echo "top-freeze-equiv-case: the byte swap was found"; \
+	  else echo "top-freeze-equiv-case: the byte swap was missed (exit $$status)"; exit 1; fi
+
+# a trial of the ECO stage on a copy of the routed database, with margins that give it
+# something to repair, so that its repair, legalisation and reroute are seen to run
+ECO_TRIAL := ECO_SETUP_MARGIN=70 ECO_HOLD_MARGIN=10
+
+.PHONY: top-eco-trial
+top-eco-trial: $(TOP_DIR)/eco_trial/eco.odb
+
+$(TOP_DIR)/eco_trial/eco.odb: $(TOP_DIR)/route.odb $(TOP_FLOW)/eco.tcl $(FLOW_COMMON)/eco.tcl
+	@rm -rf $(@D) && mkdir -p $(@D)/logs && cp $< $(@D)/
+	@echo "eco trial ($(ECO_TRIAL)): $(@D)"
+	@$(ECO_TRIAL) RESULTS=$(@D) $(PNR) -log $(@D)/logs/eco.log $(TOP_FLOW)/eco.tcl > /dev/null 2>&1 \
+	  || (tail -30 $(@D)/logs/eco.log; exit 1)
+	@head -3 $(@D)/reports/eco.changes.rpt
