@@ -1,7 +1,7 @@
 source $::env(FLOW_COMMON)/setup.tcl
 source $::env(FLOW_COMMON)/reports.tcl
 source $::env(FLOW_DESIGN)/settings.tcl
-open_stage route
+open_stage eco
 
 # fill
 filler_placement $::env(FILL_CELLS)

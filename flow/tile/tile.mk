@@ -18,7 +18,7 @@ $(TILE_DIR)/%: export FLOW_DESIGN = $(TILE_FLOW)
 $(TILE_DIR)/%: export SDC_FILE    = $(TILE_SDC)
 $(TILE_DIR)/%: export NETLIST     = $(TILE_NETLIST)
 
-.PHONY: tile-synth tile-floorplan tile-scan tile-grid tile-pins tile-global tile-stitch tile-place tile-cts tile-grt tile-route tile-final tile-views
+.PHONY: tile-synth tile-floorplan tile-scan tile-grid tile-pins tile-global tile-stitch tile-place tile-cts tile-grt tile-route tile-eco tile-final tile-views
 tile-synth:     $(TILE_NETLIST)
 tile-floorplan: $(TILE_DIR)/floorplan.odb
 tile-scan:      $(TILE_DIR)/scan.odb
@@ -30,6 +30,7 @@ tile-place:     $(TILE_DIR)/place.odb $(TILE_DIR)/place.png
 tile-cts:       $(TILE_DIR)/cts.odb
 tile-grt:       $(TILE_DIR)/grt.odb
 tile-route:     $(TILE_DIR)/route.odb
+tile-eco:       $(TILE_DIR)/eco.odb
 tile-final:     $(TILE_DIR)/final/$(TILE).gds $(TILE_DIR)/route.png
 tile-views:     $(TILE_VIEWS)
 
@@ -64,7 +65,9 @@ $(eval $(call pnr_stage,$(TILE_DIR),grt,cts,$(TILE_DIR)/cts.odb,$(TILE_FLOW)/grt
 
 $(eval $(call pnr_stage,$(TILE_DIR),route,grt,$(TILE_DIR)/grt.odb,$(TILE_FLOW)/route.tcl $(TILE_SHARED),$(LIB_FAST)))
 
-$(eval $(call pnr_stage,$(TILE_DIR),final,route,$(TILE_DIR)/route.odb,$(TILE_FLOW)/final.tcl $(TILE_SHARED)))
+$(eval $(call pnr_stage,$(TILE_DIR),eco,route,$(TILE_DIR)/route.odb,$(TILE_FLOW)/eco.tcl $(FLOW_COMMON)/eco.tcl $(TILE_SHARED),$(LIB_FAST)))
+
+$(eval $(call pnr_stage,$(TILE_DIR),final,eco,$(TILE_DIR)/eco.odb,$(TILE_FLOW)/final.tcl $(TILE_SHARED)))
 
 # layout and pictures
 $(TILE_DIR)/final/$(TILE).gds: $(TILE_DIR)/final.odb $(FLOW_COMMON)/stream.py
@@ -111,3 +114,17 @@ $(TILE_DIR)/equiv.log: $(TILE_DIR)/stitch.odb FORCE
 	  $(TILE_DIR)/equiv $(TILE_RTL) > $@.tmp 2>&1 || (tail -5 $@.tmp; exit 1)
 	@tail -1 $@.tmp | cut -c1-160
 	@mv $@.tmp $@
+
+# a trial of the ECO stage on a copy of the routed database, with margins that give it
+# something to repair, so that its repair, legalisation and reroute are seen to run
+TILE_ECO_TRIAL := ECO_SETUP_MARGIN=50 ECO_HOLD_MARGIN=18
+
+.PHONY: tile-eco-trial
+tile-eco-trial: $(TILE_DIR)/eco_trial/eco.odb
+
+$(TILE_DIR)/eco_trial/eco.odb: $(TILE_DIR)/route.odb $(TILE_FLOW)/eco.tcl $(FLOW_COMMON)/eco.tcl
+	@rm -rf $(@D) && mkdir -p $(@D)/logs && cp $< $(@D)/
+	@echo "eco trial ($(TILE_ECO_TRIAL)): $(@D)"
+	@$(TILE_ECO_TRIAL) RESULTS=$(@D) $(PNR) -log $(@D)/logs/eco.log $(TILE_FLOW)/eco.tcl > /dev/null 2>&1 \
+	  || (tail -30 $(@D)/logs/eco.log; exit 1)
+	@head -3 $(@D)/reports/eco.changes.rpt

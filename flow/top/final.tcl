@@ -4,7 +4,7 @@ source $::env(FLOW_DESIGN)/settings.tcl
 source $::env(FLOW_DESIGN)/clock.tcl
 source $::env(FLOW_DESIGN)/bumps.tcl
 set ::env(SIGNOFF_MODE) func
-open_stage route {slow fast}
+open_stage eco {slow fast}
 constrain_tree func
 global_connect
 
