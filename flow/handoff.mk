@@ -79,3 +79,18 @@ $(HANDOFF)/$(TOP)/$(TOP)_%.sdc: $(TOP_VIEWS)/$(TOP)_%.sdc
 
 .SECONDARY: $(foreach corner,$(CORNERS),$(TOP_VIEWS)/$(TOP)_$(corner).lib $(TOP_VIEWS)/$(TOP)_$(corner).spef) \
   $(foreach mode,$(MODES),$(TOP_VIEWS)/$(TOP)_$(mode).sdc $(TILE_VIEWS)/$(TILE)_$(mode).sdc)
+
+# each level's LEF and Liberty read back in fresh sessions, one corner each
+.PHONY: handoff-readback
+handoff-readback: $(HANDOFF)/readback.txt
+
+$(HANDOFF)/readback.txt: $(call handoff_files,$(TILE)) $(call handoff_files,$(TOP)) scripts/read_views.tcl
+	@rm -f $@.tmp
+	@for level in $(TILE) $(TOP); do for corner in $(CORNERS); do \
+	  LEVEL=$$level VIEWS=$(HANDOFF)/$$level CORNER=$$corner OUT_DIR=$(HANDOFF) \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/read_views.tcl > $(HANDOFF)/readback_$${level}_$$corner.log 2>&1 \
+	    || { tail -5 $(HANDOFF)/readback_$${level}_$$corner.log; exit 1; }; \
+	  grep -E '^(lef|lib)[ :]' $(HANDOFF)/readback_$${level}_$$corner.log | sed "s/^/$$level /" >> $@.tmp; \
+	done; done
+	@mv $@.tmp $@
+	@cat $@
