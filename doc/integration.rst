@@ -3,65 +3,125 @@ bardiglio-mlsd integration notes
 ================================
 
 ``mlsd_top`` is delivered as one hard block that contains its eight tiles and
-15 SRAMs. It is a strip of about 866 x 98 um (estimate), placed between the
+15 SRAMs. It is a strip of 919.62 x 98.01 um (90,132 um²), placed between the
 equalizer on its south edge and the FEC decoder on its north edge. The outline
-is fixed at RTL freeze from the first placed utilization, and until then the
-chip floorplan should treat it as an estimate. The regions inside the strip
-are described in *bardiglio-mlsd detector specification*, section Floorplan.
+was fixed at RTL freeze and is final. The regions inside the strip are
+described in *bardiglio-mlsd detector specification*, section Floorplan.
+
+Unless a figure names another run, the figures below come from the routed
+layouts of the sign-off run recorded in *Clean sign-off run* (runs), and the
+views from ``make handoff`` on the same databases.
 
 Pins
 ====
 
-==================================  =====  ======================================
-Pins                                Edge   Position
-==================================  =====  ======================================
-``smp_valid``, ``smp_data``,        south  west end, within the top region's
-``tap_valid``, ``tap_word``,               265 um
-``tap_data``
-``dec_valid``, ``dec_data``         north  west end, within the top region's
-                                           265 um
-``clk``                             north  middle of the strip, about 433 um
-                                           from the west edge
-``rst_n``, ``ring_clk``,            west
-``ring_rst_n``, ``ring_in``,
-``ring_en``, ``ring_upd``,
-``ring_out``
-``scan_en``, ``scan_in``,           west
-``scan_out``
-==================================  =====  ======================================
+The pin positions below are measured on the routed top. x is counted from the
+west edge and y from the south edge, in um. The north and south pins are on
+M5, the west pins on M4.
+
+==================================  =====  ==================================
+Pins                                Edge   Position (um)
+==================================  =====  ==================================
+``tap_data[63:0]``                  south  x 2.2 to 261.0, interleaved with
+                                           the sample pins
+``tap_valid``, ``tap_word[1:0]``    south  x 69.0 to 69.4
+``smp_valid``                       south  x 87.6
+``smp_data[63:0]``                  south  x 90.7 to 137.9
+``dec_data[15:0]``, ``dec_valid``   north  x 21.9 to 27.3
+``clk``                             north  x 459.8
+``scan_in[19:0]``                   west   y 2.2 to 93.9
+``rst_n``                           west   y 46.3
+``ring_clk``, ``ring_in``,          west   y 52.7 to 55.0
+``ring_rst_n``, ``ring_upd``,
+``ring_out``, ``ring_en``
+``scan_out[19:0]``                  west   y 52.9 to 95.5
+``scan_en``                         west   y 58.0
+==================================  =====  ==================================
 
 The sample and tap pins face the equalizer and the decision pins face the FEC
-decoder, so both interfaces stay short and neither crosses the tile row.
+decoder, so both interfaces stay inside the top region's 261 um and neither
+crosses the tile row. The LEF abstract read back into a fresh database has 198
+signal pins (18 north, 132 south, 48 west) and pin shapes on M4 and M5.
 
 Tiles
 =====
 
-The eight tiles are instances of one hardened block, ``mlsd_tile``, from one
-abstract of 69 x 92.6 um (estimate). They stand in one row in R0, tile 0 next
-to the top region and tile 7 at the east end. None is mirrored, because the
-sample, tap and decision buses pass through each tile on west and east pins at
-matched heights, and a mirrored copy would turn them around. The chip sees the
-tiles only inside ``mlsd_top``. The tile's views are delivered as well, for
-flat timing through the block.
+The eight tiles are instances of one hardened block, ``mlsd_tile``, of
+76.248 x 92.6 um. They stand in one row in R0, tile 0 next to the top region
+and tile 7 at the east end, with a 5.4 um channel west of each. None is
+mirrored, because the sample, tap and decision buses pass through each tile on
+west and east pins at matched heights. The tile has 502 signal pins (248 west,
+248 east and 6 north). The chip sees the tiles only inside ``mlsd_top``, and
+the tile's views are delivered for flat timing through the block.
 
 Clock
 =====
 
-``clk`` enters at the middle of the north edge and drives the block's tree,
-which balances the eight tiles and the top region to within 100 ps. The chip
-delivers ``clk`` to that pin. The block's clock latency is given by its Liberty
-view and is an estimate until the block is routed. ``ring_clk`` enters on the
-west edge at 100 MHz and is asynchronous to ``clk``.
+``clk`` enters at x 459.8 um on the north edge, near the middle of the strip,
+and drives one tree for the top's registers, the SRAMs and the eight tiles.
+The chip delivers ``clk`` to that pin. ``ring_clk`` enters on the west edge at
+100 MHz and is asynchronous to ``clk``.
+
+====================================  =========  =========  =========
+Clock arrival from the ``clk`` pin    SS         TT         FF
+====================================  =========  =========  =========
+mean at the top's registers           468.0 ps   n/a        268.1 ps
+top Liberty, clock tree path, min     319.1 ps   230.0 ps   178.2 ps
+top Liberty, clock tree path, max     493.2 ps   361.1 ps   286.0 ps
+tile Liberty, clock tree path, max    192.8 ps   142.8 ps   115.3 ps
+====================================  =========  =========  =========
+
+The mean arrival is the flow's figure on extracted wires at the final stage,
+which loads the slow and fast corners only. The clock tree paths are read from
+the Liberty views at the middle of their slew index. The top's maximum path
+ends inside the tiles, whose own trees add the tile's insertion to the top's
+branch.
 
 Supplies
 ========
 
-The supply pins (``VDD`` and ``VSS``) are straps on M9, the block's top metal.
-The block's drop analysis feeds them at bump sites on those straps, so the
-chip's bumps must land on the M9 straps. The block keeps the static drop from
-the bumps to its cells within 3% per rail, shared as 2.5% in the top level and
-0.5% in the tiles. The drop ahead of the bumps is the chip's. The block's grid
-takes M7, M8 and M9 over its whole outline.
+The supply pins (``VDD`` and ``VSS``) are straps on M9, the block's top metal,
+1.6 um wide. Each net has a strap every 43.2 um, VSS from x 10.8 um and VDD
+from x 32.4 um, so the nets alternate every 21.6 um. The block's grid takes M7, M8 and M9 over its whole
+outline, with M8 at 5.4 um.
+
+The drop analysis feeds each rail at bump sites: a 16 um pad on every M9 strap
+in two rows, centred at y 24.5 and 73.5 um, each modelled as points every
+4 um along the strap under the pad (210 points on 21 VDD straps, 220 on 22 VSS
+straps). The chip's bumps must land on the M9 straps in those rows, or the
+chip must repeat the analysis with its own bumps. The drop ahead of the bumps
+is the chip's.
+
+The block keeps the static drop from the bumps to its cells within 3% per
+rail, shared as 2.5% in the top level and 0.5% in the tiles. The top's own
+analysis loads each tile with the power of the tile's own run.
+
+===================  ==============  ==============
+Level                Budget          Measured
+===================  ==============  ==============
+``mlsd_top``         2.5%            1.40% VDD, 0.99% VSS
+``mlsd_tile``        0.5%            0.32%
+===================  ==============  ==============
+
+Power
+=====
+
+Power is measured on the testbench's workload at the typical corner, at
+1.0 GHz. The block draws 213.5 mW, of which the eight tiles take 11.34 mW
+each. The memories count with the kit's typical Liberty power, so the top's
+figure is an estimate.
+
+What the chip provides
+======================
+
+* ``clk`` at 1.0 GHz on its north pin, and ``ring_clk`` at 100 MHz on its west
+  pin, both running during either reset.
+* ``scan_en`` held low in functional mode. The block's ``func`` timing assumes
+  it, and the ``shift`` mode runs both clocks at 100 MHz.
+* ``rst_n`` low for at least 64 ``clk`` cycles and 6 ``ring_clk`` cycles, and
+  ``ring_rst_n`` low for at least 6 ``ring_clk`` cycles and 4 ``clk`` cycles,
+  as the specification's Resets section states.
+* Drivers and loads within the port budgets below, and bumps on the M9 straps.
 
 Port budgets
 ============
@@ -91,6 +151,20 @@ In ``func`` the scan ports are held, with ``scan_en`` low. In ``shift`` every
 port has 5 ns of the 10 ns period. ``rst_n`` and ``ring_rst_n`` are
 asynchronous and need only their minimum low times.
 
+The top's Liberty views, read back around one instance with every port at
+zero external delay, give the following worst arcs. They are written with
+``scan_en`` free, so that they hold the arcs of both modes, and ``scan_en``
+is the worst input because it fans out to every scan flop.
+
+===========================================  =========  =========  =========
+Arc of ``mlsd_top``                          SS         TT         FF
+===========================================  =========  =========  =========
+worst input setup (``scan_en``), period left 232.9 ps   432.4 ps   537.9 ps
+worst input hold (``scan_in[19]``)           29.9 ps    24.0 ps    18.7 ps
+slowest output (``scan_out[9]``)             694.5 ps   509.3 ps   400.2 ps
+fastest output (``scan_out[19]``)            193.4 ps   128.4 ps   91.3 ps
+===========================================  =========  =========  =========
+
 Modes
 =====
 
@@ -108,8 +182,7 @@ resets are applied before traffic starts.
 Reset sequencing
 ================
 
-Both clocks must run during either reset. The minimum low times are given in
-the specification's Resets section. At power-up the chip:
+At power-up the chip:
 
 1. starts ``clk`` and ``ring_clk``,
 2. holds ``rst_n`` and ``ring_rst_n`` low for at least their minimum times,
@@ -128,25 +201,52 @@ drop count is a fault, and the host then applies a core reset.
 Views
 =====
 
+``make handoff`` writes the views of each level from its final database into
+``build/handoff/LEVEL``, and ``make handoff-readback`` reads them back.
+
 =============  ==================================================================
 View           Content
 =============  ==================================================================
-GDS            the merged layout of ``mlsd_top`` with its tiles and SRAMs
-LEF            the abstract of ``mlsd_top``: outline, pins, obstructions and the
-               M9 supply pins
-Liberty        the timing of ``mlsd_top``, one file per corner (slow and fast),
-               each written in a session with that corner alone and from
-               constraints without a driving cell
-Netlist        the Verilog netlist of ``mlsd_top``, with the tiles as instances
-               of ``mlsd_tile``
-SPEF           the parasitics of ``mlsd_top``, one file per corner
-SDC            the constraints of ``mlsd_top`` for ``func`` and for ``shift``
+GDS            the merged layout, the top's with its tiles and with the SRAMs as
+               boxes that hold the pins of their LEF (the kit has no SRAM layout)
+LEF            the abstract: outline, pins as routed, obstructions and the M9
+               supply pins
+Liberty        timing at SS, TT and FF, each written in a session with that
+               corner alone, from constraints without a driving cell and with
+               ``scan_en`` free
+Netlist        the final Verilog netlist without fill and tap cells, the top's
+               with the tiles as instances of ``mlsd_tile``
+SPEF           the extracted parasitics, at SS, TT and FF
+SDC            the constraints of the ``func`` and ``shift`` modes, resolved on
+               the final database
+Database       the final OpenROAD database
 =============  ==================================================================
 
-The tile's LEF, Liberty, netlist and SPEF are delivered in the same form.
 Timing the top with the tile's Liberty view leaves out the paths inside the
 tiles, so the block is closed, and can be checked by the chip, with flat timing
 through all eight tiles.
 
-The kit's SRAM views are typical only. The timing and power figures of the
-block that rest on them, at either corner, are therefore estimates.
+The kit's SRAM views are typical only, and the flow uses them at every corner.
+Every timing and power figure of the top that involves an SRAM, and the top's
+Liberty views, rest on them and are therefore estimates. The extraction has one
+set of rules, so the three SPEF files of a level hold the same parasitics.
+
+Changes after release
+=====================
+
+A functional change after release leaves the frozen RTL, scripts and database
+as they are, so that ``make`` still rebuilds the released block. The change is
+made as an ECO:
+
+1. the RTL or testbench change is a patch in ``eco/``, which ``make`` applies to
+   a copy of the frozen sources,
+2. a script on the frozen routed database copies the changed logic into it
+   (synthesis of the patched copy gives the new cones, matched to the frozen
+   registers by name), reroutes the touched nets and writes a new final
+   database,
+3. the ECO has its own sign-off configuration, with the same limits, a
+   ``[frozen]`` table that names what must stay unchanged since the released
+   database, and its own targets.
+
+The ECO stage of the flow (between routing and the final stage) repairs timing
+and electrical misses only, and changes no function.

@@ -746,6 +746,26 @@ The tile is 7.2 um wider than the plan's 69 um because ``SPAN`` is 9 and the
 cells are larger than estimated, so the strip is 919.6 um long, a ratio of 9.4
 to 1.
 
+Changes after freeze
+--------------------
+
+One change was made to ``rtl/`` after the freeze, in the decision lane's word
+packing (``rtl/mlsd_top_decision_lane.sv``). The byte write
+``memory_write_data[8 * byte_position +: 8] <= bits_q`` became a loop over
+the eight byte positions, each with a constant part-select that is written
+when ``byte_position`` equals it. The sign-off's mutant check reads the RTL
+through Yosys and writes it back as Verilog, and there the variable part-select
+came out as a shift with a signed, negative start that Verilator reads as bits
+7:0 only, so the check could not run. The new form has the same function.
+
+``make top-freeze-equiv`` proves the top's synthesized netlist equal to the
+RTL of the freeze commit, with the tiles and the memories as black boxes whose
+sources are unchanged since then. The proof passed (EQUIVALENT, exit 0), and
+``make top-freeze-equiv-case`` shows the same proof failing (NOT-EQUIVALENT)
+on a netlist synthesized with the planted byte swap of the decision lanes.
+Synthesis gave the same top netlist as before the change, so the layouts were
+not affected.
+
 Tile area
 ---------
 
