@@ -1,4 +1,5 @@
-# every level from its sources to GDS, the sign-off command on each, then the project's own checks
+# every level from its sources to GDS, ECO stage included, the sign-off command on each, then the
+# project's own checks and the hand-off views read back
 
 .PHONY: signoff signoff-tile signoff-top own-checks
 
@@ -13,4 +14,5 @@ signoff-top: signoff-tile top-final
 
 own-checks: signoff-top
 	scripts/run_checks.sh check-top check-memory-edges check-floorplan-tile check-floorplan-case netlist-sim netlist-sim-faults \
-	  check-flat-timing-case check-skew-case check-slvt-case check-hops-case
+	  check-flat-timing-case check-skew-case check-slvt-case check-hops-case top-freeze-equiv top-freeze-equiv-case \
+	  handoff-readback

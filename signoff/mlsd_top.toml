@@ -93,8 +93,7 @@ what = "unread_input"
 names = ["tap_data[60]", "tap_data[61]", "tap_data[62]", "tap_data[63]"]
 reason = "a tap word holds three 20-bit values in bits 59:0, and bits 63:60 are ignored"
 
-# hand-planted faults in the top's own units; they stand in for the mutant check,
-# which cannot run on this RTL (see signoff/pending)
+# hand-planted faults in the top's own units, beside the mutant check
 [[fault]]
 patch = "tests/faults/decision_byte_swap.patch"
 fails = "bench"
