@@ -8,15 +8,9 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # tile insertion delay
-# the slow view gives the latency from the tile's clock pin to its registers; the
-# provisional abstract has no view, so a planning figure stands in until the tile is routed
-if {[env_list TILE_LIB_SLOW] ne {} && [env_list TILE_LIB_FAST] ne {}} {
-    set tile_insertion [liberty_insertion $::env(TILE_LIB_SLOW) clk max_clock_tree_path $tile_pin_slew]
-    set tile_insertion_fast [liberty_insertion $::env(TILE_LIB_FAST) clk min_clock_tree_path $tile_pin_slew]
-} else {
-    lassign $provisional_tile_insertion tile_insertion tile_insertion_fast
-    puts "cts: no tile views, provisional insertion"
-}
+# the tile's views give the latency from its clock pin to its registers
+set tile_insertion [liberty_insertion $::env(TILE_LIB_SLOW) clk max_clock_tree_path $tile_pin_slew]
+set tile_insertion_fast [liberty_insertion $::env(TILE_LIB_FAST) clk min_clock_tree_path $tile_pin_slew]
 puts [format "cts: tile insertion %.1f ps slow, %.1f ps fast" $tile_insertion $tile_insertion_fast]
 
 # memory clock pins off the tree

@@ -46,10 +46,8 @@ set place_density 0.62
 set cell_padding  1
 
 # clock tree
-# the insertion pair (slow, fast) stands in for the tile's views while the tiles are a
-# provisional abstract; memory_clock_lead is the fast-corner lead of each memory's clock
-# on its writers, 50 ps of macro hold and 8 ps of uncertainty less the writers' own
-# clock-to-output
+# memory_clock_lead is the fast-corner lead of each memory's clock on its writers, 50 ps
+# of macro hold and 8 ps of uncertainty less the writers' own clock-to-output
 set clock_wire_layer       M5
 set clock_root_buffer      BUFx12f_ASAP7_75t_R
 set clock_buffers          {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
@@ -64,7 +62,6 @@ set delay_step             40
 set tile_pin_slew          20
 set memory_clock_lead      40
 set memory_clock_buffer    BUFx4_ASAP7_75t_R
-set provisional_tile_insertion {150 80}
 
 # repair after the tree
 set setup_margin 10

@@ -1,5 +1,5 @@
 # tclsh tile_box.tcl RTL OUT: the tile as a black box with its ports alone, for the
-# top's synthesis and for a provisional abstract
+# top's synthesis
 lassign $argv rtl out
 set file [open $rtl]
 set text [read $file]

@@ -14,14 +14,12 @@ TOP_MEMORIES := fakeram_256x64 fakeram7_64x256 fakeram7_128x64
 MEMORY_LEFS  := $(foreach memory,$(TOP_MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef)
 MEMORY_LIBS  := $(foreach memory,$(TOP_MEMORIES),$(LIB_DIR)/$(memory).lib)
 
-# tile views, or a provisional abstract until the tile flow has written them
+# tile views, which the tile flow writes before the top's floorplan
 TILE_VIEWS       := $(BUILD)/mlsd_tile/views
-PROVISIONAL_DIR  := $(TOP_DIR)/provisional
-TILE_LEF         := $(firstword $(wildcard $(TILE_VIEWS)/mlsd_tile.lef) $(PROVISIONAL_DIR)/mlsd_tile.lef)
-TILE_LIB_SLOW    := $(wildcard $(TILE_VIEWS)/mlsd_tile_SS.lib)
-TILE_LIB_FAST    := $(wildcard $(TILE_VIEWS)/mlsd_tile_FF.lib)
+TILE_LEF         := $(TILE_VIEWS)/mlsd_tile.lef
+TILE_LIB_SLOW    := $(TILE_VIEWS)/mlsd_tile_SS.lib
+TILE_LIB_FAST    := $(TILE_VIEWS)/mlsd_tile_FF.lib
 TILE_GDS         := $(BUILD)/mlsd_tile/final/mlsd_tile.gds
-PROVISIONAL_SIZE := 69.0 92.6
 
 # the layout repeats exactly only at one thread count, so the top's is fixed
 $(TOP_DIR)/%: override THREADS = 4
@@ -36,10 +34,9 @@ $(TOP_DIR)/%: export EXTRA_LIBS_FAST = $(MEMORY_LIBS) $(TILE_LIB_FAST)
 $(TOP_DIR)/%: export TILE_LIB_SLOW := $(TILE_LIB_SLOW)
 $(TOP_DIR)/%: export TILE_LIB_FAST := $(TILE_LIB_FAST)
 
-.PHONY: top-synth top-abstract top-floorplan top-scan top-grid top-pins top-global top-stitch top-place
+.PHONY: top-synth top-floorplan top-scan top-grid top-pins top-global top-stitch top-place
 .PHONY: top-cts top-repair top-route top-eco top-final
 top-synth:     $(TOP_NETLIST)
-top-abstract:  $(TILE_LEF)
 top-floorplan: $(TOP_DIR)/floorplan.odb
 top-scan:      $(TOP_DIR)/scan.odb
 top-grid:      $(TOP_DIR)/grid.odb
@@ -65,16 +62,6 @@ $(TOP_NETLIST): $(TOP_DIR)/synth.key
 	tclsh $(TOP_FLOW)/tile_box.tcl $(TILE_PORTS) $(@D)/mlsd_tile_box.v
 	RTL_FILES="$(TOP_RTL) $(@D)/mlsd_tile_box.v" LIB_FILES="$(LIB_SLOW) $(MEMORY_LIBS)" SYNTH_DIR=$(@D) \
 	  $(SYNTH) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
-
-# provisional tile abstract
-$(PROVISIONAL_DIR).key: FORCE
-	@$(STAMP) $@ "$(PNR_VERSION) $(PROVISIONAL_SIZE)" $(TILE_PORTS) $(TOP_FLOW)/tile_box.tcl $(TOP_FLOW)/tile_abstract.tcl
-
-$(PROVISIONAL_DIR)/mlsd_tile.lef: $(PROVISIONAL_DIR).key
-	rm -rf $(@D) && mkdir -p $(@D)
-	tclsh $(TOP_FLOW)/tile_box.tcl $(TILE_PORTS) $(@D)/mlsd_tile.v
-	TILE_BOX=$(@D)/mlsd_tile.v TILE_WIDTH=$(word 1,$(PROVISIONAL_SIZE)) TILE_HEIGHT=$(word 2,$(PROVISIONAL_SIZE)) \
-	  $(PNR) -log $(@D)/abstract.log $(TOP_FLOW)/tile_abstract.tcl > /dev/null 2>&1 || (tail -20 $(@D)/abstract.log; exit 1)
 
 # layout stages, each from the one before
 TOP_SHARED := $(TOP_FLOW)/settings.tcl $(TOP_SDC) $(COMMON_TCL) $(PNR_HOOK) $(TILE_LEF)
