@@ -18,6 +18,12 @@ $(TILE_DIR)/%: export FLOW_DESIGN = $(TILE_FLOW)
 $(TILE_DIR)/%: export SDC_FILE    = $(TILE_SDC)
 $(TILE_DIR)/%: export NETLIST     = $(TILE_NETLIST)
 
+# the top's floorplan needs the tile's views, and make passes the top's own settings on
+# to the tile's stages that it builds for them, so the tile clears those it must not see
+$(TILE_DIR)/%: export EXTRA_LEFS      =
+$(TILE_DIR)/%: export EXTRA_LIBS_SLOW =
+$(TILE_DIR)/%: export EXTRA_LIBS_FAST =
+
 .PHONY: tile-synth tile-floorplan tile-scan tile-grid tile-pins tile-global tile-stitch tile-place tile-cts tile-grt tile-route tile-eco tile-final tile-views
 tile-synth:     $(TILE_NETLIST)
 tile-floorplan: $(TILE_DIR)/floorplan.odb

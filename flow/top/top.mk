@@ -66,7 +66,7 @@ $(TOP_NETLIST): $(TOP_DIR)/synth.key
 # layout stages, each from the one before
 TOP_SHARED := $(TOP_FLOW)/settings.tcl $(TOP_SDC) $(COMMON_TCL) $(PNR_HOOK) $(TILE_LEF)
 
-$(TOP_DIR)/floorplan.key: $(TILE_LEF)
+$(TOP_DIR)/floorplan.key: $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST) $(TILE_VIEWS)/mlsd_tile_TT.lib
 
 $(eval $(call pnr_stage,$(TOP_DIR),floorplan,synth,$(TOP_NETLIST),$(TOP_FLOW)/floorplan.tcl $(TOP_SHARED)))
 $(eval $(call pnr_stage,$(TOP_DIR),scan,floorplan,$(TOP_DIR)/floorplan.odb,$(TOP_FLOW)/scan.tcl $(TOP_SHARED)))
