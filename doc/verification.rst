@@ -76,7 +76,9 @@ clock runs at 10 ns.
        aligned by ``image_block``
      - R3, R5
    * - ``+test=reset_ring``
-     - ring reset in mid-traffic with the traffic and image kept, a ring access
+     - a power-up in which the ring leaves reset 30 ring cycles after the core,
+       whose first access must read the core's status after reset (0); then a
+       ring reset in mid-traffic with the traffic and image kept, a ring access
        in the first accepting ring cycle, status refreshed
      - R3
    * - ``+test=reset_min +verilator+rand+reset+2``
@@ -92,7 +94,8 @@ clock runs at 10 ns.
    * - ``+test=directed``
      - 36 blocks at one word per cycle, a commit in the cycle of a block's last
        word in each bank phase, a short and an out-of-order set, a tap word
-       written twice
+       written twice; then, after a core reset, the crafted blocks of Crafted
+       blocks
      - R1, R4, R11
    * - ``+test=shift_update``
      - shift_update case with an update in mid-traffic, matched with the model
@@ -174,6 +177,28 @@ The noisy run fails if neither of two wrong step-0 states (older decisions of
 symbol 3, or path metrics of 0, 100, 200 and 300) changes the output of any of
 its blocks.
 
+Crafted blocks
+--------------
+
+The end of the directed run sends blocks whose samples and tap sets are chosen
+so that a single wrong bit in three places of the design shows at the decision
+port. All of them are checked against the model, bit for bit.
+
+* Two blocks arrive after a core reset and before any tap set. They must use
+  the all-zero set, with which every decided symbol is 0 whatever the samples.
+* Forty blocks keep each state on its own survivor to the end of the block, so
+  that the symbols decided from the middle of the block to step 223 are the
+  best end state. Five orders of the end metrics (each state best, with its
+  partner second, and all four equal) reach every tile, and the metrics
+  straddle the wrap at 4096. The bench checks that each block has the
+  intended best state and four distinct survivors at step 223.
+* Blocks under four tap sets put the field on both saturation edges of the
+  quantiser (a carrier of -255 or 256, with taps h0 to h3 of 1 in one
+  component), with samples of 248 to 255. Before it sends them, the bench
+  checks that every such block decodes differently under a model whose
+  quantiser clamps one value early at each edge (``INIT_EDGE_EARLY`` in the
+  golden package), so that the blocks reach the edge.
+
 Tile runs
 =========
 
@@ -247,10 +272,10 @@ Top run                                   Core cycles   Words checked  Time
 ========================================  ============  =============  ======
 workload                                  5,777         1,680          0.2 s
 reset_core                                7,198         1,996          0.3 s
-reset_ring                                4,208         936            0.1 s
+reset_ring                                4,912         936            0.1 s
 reset_min (random start)                  7,738         890            0.3 s
 ring_cycles                               250,005       3,936          6.9 s
-directed                                  6,704         1,488          0.2 s
+directed                                  11,933        4,032          0.5 s
 shift_update                              3,920         384            0.1 s
 bursts                                    5,267         960            0.2 s
 overflow                                  8,014         1,248          0.3 s
@@ -259,7 +284,9 @@ noisy                                     9,520         1,152          0.4 s
 ring_update                               12,868        216            0.3 s
 ========================================  ============  =============  ======
 
-The twelve runs take about 10 seconds together. The workload run prints
+The twelve runs take about 8 seconds together (7.6 s in the mutant check's
+bench step of the run in Top mutants, whose figures for directed and
+reset_ring are given above). The workload run prints
 ``FIGURE symbols_per_cycle 6.0000``, with a latency of 1433 cycles from
 arrival to first output word at block 8 and at block 69. In the shift_update
 run ``image_block`` named block 9. In ring_cycles the update survived 33 of the
@@ -352,4 +379,50 @@ arrives at ``c0 + 33i``, and the word is written again before it is next read.
 A copy of the RTL with a probe on this word found no read of a loaded word in
 the five runs, nor in 195 more (all five tests, seeds 2 to 40) that made
 243,775 such loads. The copy is not kept.
+
+Top mutants
+-----------
+
+The top's mutant check draws 30 mutants over all of the top's modules, the
+tiles included, and 20 in control logic. With the twelve runs above it
+catches 27 of 30 (the bar is 26) and 19 of 20 (the bar is 14)::
+
+    PASS  mutants  2 of 2 items passed, 344 s
+      all      90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+      control  95 % (at least 70), 19 of 20 caught
+
+Before the crafted blocks and the late ring reset were added, the same draw
+gave 22 of 30. The crafted blocks catch four of the five mutants gained: a
+constant bit of the quantiser's saturation compare (mutant 2), a stuck bit of
+a tile's best end state and an inverted sign in the best-state compare
+(mutants 8 and 15), and the core reset stuck inactive (mutant 19). The late
+ring reset catches an inverted acknowledge in the status snapshot (mutant 4),
+in the check's run from an all-ones start.
+
+Four mutants survive. For each, the reasoning below says why no legal input
+can show it. It was worked through from the design's documents and was not
+proved by a tool.
+
+==========  ====================================================================
+Mutant      Why no legal input shows it
+==========  ====================================================================
+6 (all)     ``valid_q`` of decision lane 1 takes the tile's ``dec_valid`` in
+            place of 0 while the top is in reset. It differs only if a tile
+            drives a lane valid during the top's reset. The top enters reset
+            at least two cycles before any tile, and the hop registers are
+            flushed during the 64-cycle minimum, so every lane is idle there.
+11 (all)    ``read_offset_q2`` in the scheduler loses its reset. It differs
+            only in the first cycle of a reset, after which it follows
+            ``read_offset_q``, which is reset. In that cycle every user is in
+            reset or gated by ``read_valid_q2``, which is reset.
+21 (all)    The tap ring memory is enabled in every cycle. That adds reads in
+            idle cycles and never a write, and the tiles take a tap word only
+            in the cycles after the scheduler's own reads, which are the same
+            in both designs.
+99          The reorder's ``out_start`` loses the term
+(control)   ``!out_active && !read_command``. It differs only if a second
+            release is pending while a block is being sent. Releases are at
+            least 32 cycles apart and a block takes 24 cycles to send, so that
+            never happens.
+==========  ====================================================================
 

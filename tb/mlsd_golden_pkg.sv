@@ -26,6 +26,10 @@ package mlsd_golden_pkg;
   localparam int INIT_OLDER_THREE = 1;
   localparam int INIT_METRICS_SPREAD = 2;
 
+  // a quantiser that clamps one value early at each edge (254 to 255 and -255 to -256), only used to
+  // show that a case reaches the saturation edges
+  localparam int INIT_EDGE_EARLY = 3;
+
   function automatic int level(input int symbol);
     return 2 * symbol - 3;
   endfunction
@@ -91,7 +95,16 @@ package mlsd_golden_pkg;
     return -1;
   endfunction
 
-  function automatic int branch_metric(input int sample, input int field_re, input int field_im, input int shift);
+  function automatic int early_edge(input int value);
+    if (value == 254)
+      return 255;
+    if (value == -255)
+      return -256;
+    return value;
+  endfunction
+
+  function automatic int branch_metric(input int sample, input int field_re, input int field_im, input int shift,
+                                       input int init);
     /* verilator no_inline_task */
     int g_re;
     int g_im;
@@ -99,6 +112,10 @@ package mlsd_golden_pkg;
     int q;
     g_re = saturate9(field_re >>> shift);
     g_im = saturate9(field_im >>> shift);
+    if (init == INIT_EDGE_EARLY) begin
+      g_re = early_edge(g_re);
+      g_im = early_edge(g_im);
+    end
     energy = g_re * g_re + g_im * g_im;
     q = (energy >> 8) & 1023;
     return (q > sample) ? q - sample : sample - q;
@@ -144,7 +161,7 @@ package mlsd_golden_pkg;
         for (int s = 0; s < 4; s++) begin
           field_re = base_re[s] + tap_re(taps, 1) * level(a);
           field_im = base_im[s] + tap_im(taps, 1) * level(a);
-          candidate[s] = (pm[s] + branch_metric(sample, field_re, field_im, shift)) & 4095;
+          candidate[s] = (pm[s] + branch_metric(sample, field_re, field_im, shift, init)) & 4095;
         end
         p = lowest_minimum(candidate);
         next_pm[a] = candidate[p];

@@ -909,7 +909,18 @@ module mlsd_tb;
     int image_block;
     int new_shift;
     logic [35:0] loaded;
-    start_channel(5, 25, 10);
+
+    // the ring leaves its power-up reset 30 ring cycles after the core: the end of the core reset has
+    // reached the ring's status copy by then, so the first access reads the core's status after its reset
+    power_up(100, 40);
+    ring_access({32'd0, 4'd0}, 1'b0, loaded);
+    check_first_access(loaded);
+    if (loaded[35:4] !== '0)
+      fail($sformatf("first ring access after the power-up read status %h, not the core's status %h",
+                     loaded[35:4], 32'd0));
+    new_channel(5, 25, 10);
+    settle_shift(channel_shift, 0, 0);
+    queue_set(channel_set, 0);
     queue_word(3, random_word(random_state));
     fork
       feed_channel(24 * 40, RATE_WORKLOAD);
@@ -1208,6 +1219,214 @@ module mlsd_tb;
       fail("the overwritten tap word does not change the output");
     check_status(0, 2, 0, image_block);
     drain(DRAIN_CYCLES);
+
+    crafted_blocks();
+  endtask
+
+  // crafted blocks in a fresh epoch after a core reset, at the workload rate and the default shift 0:
+  // - blocks that arrive before the first set after the reset use the all-zero set (Tap sets), with
+  //   which every branch metric of a step is the sample and every decided symbol is 0, whatever the
+  //   samples;
+  // - blocks whose survivors stay apart to the end of the block, so that the decided symbols from the
+  //   middle of the block to step 223 are the best end state; each order of the end metrics below comes
+  //   to every tile, since consecutive blocks take consecutive slots, and the metrics straddle the wrap
+  //   at 4096;
+  // - fields on both saturation edges of the quantiser, in each component
+  localparam int CRAFT_ZERO = -1;
+  localparam int CRAFT_ENDS_KINDS = 5;
+  localparam int CRAFT_EDGE = 10;
+  localparam int HOLD_SAMPLE = 22;
+
+  // A branch that keeps its state has the field 8 + 40i (q = 6) and every other branch a q of 66 or
+  // more, so the hold sample 22 keeps each state on its own survivor while all path metrics grow by 16.
+  function automatic tap_set_t ends_set();
+    tap_set_t set;
+    set = '0;
+    set = set_value(set, 0, 8, 40);
+    set = set_value(set, 1, 61, -12);
+    set = set_value(set, 2, -61, 12);
+    return set;
+  endfunction
+
+  // step n of an ends block: a few shaping samples from step 100 leave the four end metrics a few apart
+  // in the order of the kind, and the trim from step 120 brings the smallest to 4094
+  // kind 0: best 0, then 1; kind 1: best 1, then 0; kind 2: best 2, then 3; kind 3: best 3, then 2;
+  // kind 4: all four equal, and the best is 0 as the lowest index
+  function automatic int ends_sample(input int kind, input int n);
+    case (kind)
+      0: case (n)
+           100: return 254;
+           105: return 37;
+           110: return 159;
+           120, 121, 122, 123: return 6;
+           124: return 11;
+           default: return HOLD_SAMPLE;
+         endcase
+      1: case (n)
+           100: return 254;
+           105: return 158;
+           120, 121, 122: return 6;
+           123: return 7;
+           default: return HOLD_SAMPLE;
+         endcase
+      2: case (n)
+           100: return 254;
+           105: return 67;
+           120, 121, 122: return 30;
+           123: return 23;
+           default: return HOLD_SAMPLE;
+         endcase
+      3: case (n)
+           100: return 254;
+           120: return 30;
+           121: return 24;
+           default: return HOLD_SAMPLE;
+         endcase
+      default: case (n)
+           120: return 20;
+           default: return HOLD_SAMPLE;
+         endcase
+    endcase
+  endfunction
+
+  function automatic int ends_best(input int kind);
+    return (kind == 4) ? 0 : kind;
+  endfunction
+
+  // the carrier and h0 to h3 of 1 in one component and zero elsewhere: with the carrier -255 the field
+  // takes the odd values from -267 to -243 and with 256 the even ones from 244 to 268, and a branch
+  // meets the carrier whenever its own two symbols and the last two of its survivor balance
+  function automatic tap_set_t edge_set(input int component, input int carrier);
+    tap_set_t set;
+    set = '0;
+    for (int v = 0; v <= 4; v++)
+      if (component == 0)
+        set = set_value(set, v, (v == 0) ? carrier : 1, 0);
+      else
+        set = set_value(set, v, 0, (v == 0) ? carrier : 1);
+    return set;
+  endfunction
+
+  task automatic crafted_blocks();
+    int kind [$];
+    int change_block [$];
+    tap_set_t change_set [$];
+    logic [7:0] samples [$];
+    logic [63:0] words [$];
+    logic [63:0] word;
+    int block_count;
+    int this_kind;
+    int previous_kind;
+    int k;
+    int n;
+    int next;
+    int phase;
+    int w;
+    int sensitive;
+    int edge_count;
+    bit accepted;
+    logic sv;
+    logic tv;
+    decisions_t decisions;
+    int best;
+    logic [1:0] last_symbol [4];
+    block_output_t traced;
+
+    core_reset(64);
+
+    // two blocks before any set, eight of each ends kind, then the four edge sets
+    for (int i = 0; i < 2; i++)
+      kind.push_back(CRAFT_ZERO);
+    change_block.push_back(kind.size());
+    change_set.push_back(ends_set());
+    for (int i = 0; i < 8 * CRAFT_ENDS_KINDS; i++)
+      kind.push_back(i % CRAFT_ENDS_KINDS);
+    for (int g = 0; g < 4; g++) begin
+      change_block.push_back(kind.size());
+      change_set.push_back(edge_set(g % 2, (g < 2) ? -255 : 256));
+      for (int i = 0; i < ((g < 2) ? 24 : 8); i++)
+        kind.push_back(CRAFT_EDGE);
+    end
+    block_count = kind.size();
+
+    // sample 192k + n is step n of block k and, for n < 64, also step 192 + n of block k - 1
+    for (int i = 0; i < 192 * (block_count - 1) + 256; i++) begin
+      k = i / 192;
+      n = i % 192;
+      this_kind = kind[(k < block_count) ? k : block_count - 1];
+      previous_kind = (k > 0) ? kind[k - 1] : CRAFT_ZERO;
+      if (this_kind == CRAFT_EDGE && (n >= 64 || previous_kind == CRAFT_EDGE))
+        samples.push_back(8'(random_range(random_state, 248, 255)));
+      else if (this_kind == CRAFT_ZERO && (n >= 64 || k == 0 || previous_kind == CRAFT_ZERO))
+        samples.push_back(8'(random_range(random_state, 0, 255)));
+      else if (this_kind >= 0 && this_kind < CRAFT_ENDS_KINDS && n >= 64 && k < block_count)
+        samples.push_back(8'(ends_sample(this_kind, n)));
+      else
+        samples.push_back(8'(HOLD_SAMPLE));
+    end
+    for (int i = 0; i < samples.size() / 8; i++) begin
+      for (int r = 0; r < 8; r++)
+        word[8*r +: 8] = samples[8*i + r];
+      words.push_back(word);
+    end
+
+    // each set is written after the block before its first has arrived
+    w = 0;
+    phase = 0;
+    next = 0;
+    while (w < words.size() || tap_queue_word.size() > 0) begin
+      if (next < change_block.size() && arrival.size() >= change_block[next]) begin
+        queue_set(change_set[next], next % 2);
+        next++;
+      end
+      sv = (phase % 4 != 3) && (w < words.size());
+      tv = tap_queue_word.size() > 0;
+      port_cycle(sv, sv ? words[w] : '0, tv, tv ? tap_queue_word[0] : 2'd0, tv ? tap_queue_data[0] : '0,
+                 accepted);
+      if (accepted) begin
+        phase++;
+        if (sv)
+          w++;
+        if (tv) begin
+          void'(tap_queue_word.pop_front());
+          void'(tap_queue_data.pop_front());
+        end
+      end
+    end
+    if (arrival.size() != block_count)
+      fail($sformatf("bench: %0d crafted blocks arrived, not %0d", arrival.size(), block_count));
+
+    // the bench's own blocks must have the properties that they are meant to check
+    sensitive = 0;
+    edge_count = 0;
+    for (k = 0; k < block_count && k < arrival.size(); k++) begin
+      if (kind[k] == CRAFT_ZERO) begin
+        if (block_set[k] !== '0 || block_expected(k) !== '0)
+          fail($sformatf("bench: block %0d before the first set does not decode to zeros", k));
+      end else if (kind[k] < CRAFT_ENDS_KINDS) begin
+        detect_block(block_samples(k), block_set[k], block_shift(k), INIT_SPEC, decisions, best);
+        for (int e = 0; e < 4; e++) begin
+          traced = traceback(decisions, e);
+          last_symbol[e] = traced[16*(OUTPUT_WORDS-1) + 14 +: 2];
+        end
+        if (best != ends_best(kind[k]))
+          fail($sformatf("bench: ends block %0d has the best end state %0d, not %0d", k, best,
+                         ends_best(kind[k])));
+        for (int e = 0; e < 4; e++)
+          if (last_symbol[e] != 2'(e))
+            fail($sformatf("bench: in ends block %0d the survivor of end state %0d decides %0d at step 223", k,
+                           e, last_symbol[e]));
+      end else begin
+        edge_count++;
+        if (decode_block(block_samples(k), block_set[k], block_shift(k), INIT_EDGE_EARLY) !== block_expected(k))
+          sensitive++;
+      end
+    end
+    $display("%0d of %0d edge blocks decode differently with a quantiser that clamps one value early",
+             sensitive, edge_count);
+    if (4 * sensitive < 3 * edge_count)
+      fail("bench: too few edge blocks reach the saturation edges");
+    drain(DRAIN_CYCLES);
   endtask
 
   // the buffer overflows at one word per cycle; drops count, stick and clear with the core reset
@@ -1332,6 +1551,7 @@ module mlsd_tb;
     accept_from = NEVER;
     reset_fall = 0;
     ring_reset_fall = 0;
+    snapshot_before_reset = '0;
     ring_bits = 4'd0;
     upd_while_shifting = 1'b0;
     stop_feed = 1'b0;
