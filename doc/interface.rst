@@ -73,6 +73,9 @@ Status fields
 
 The status fields are bits 35:4 of the chain, with the defaults given in
 Configuration ring. All three describe the core and count from the core reset.
+After power-up they are undefined until the first snapshot after the end of the
+core reset has reached the ring, within 16 ``ring_clk`` cycles of the later end
+of the two resets.
 The ring's copy follows the core with the delay stated in that section, and
 each load of the chain gives one snapshot.
 
@@ -97,14 +100,17 @@ Ports                                First transfer after the reset
 ===================================  =========================================
 ``smp_*``, ``tap_*``                 the word present at the third rising
                                      ``clk`` edge after ``rst_n`` rises
-``dec_*``                            ``dec_valid`` is low throughout the core
-                                     reset and until the first block after it
-                                     has been traced back
+``dec_*``                            ``dec_valid`` is low from the second
+                                     rising ``clk`` edge after ``rst_n`` falls
+                                     until the first block after the reset has
+                                     been traced back
 ``ring_in``, ``ring_en``,            the values present at the third rising
 ``ring_upd``                         ``ring_clk`` edge after ``ring_rst_n``
                                      rises
-``ring_out``                         0, the default bit 0, from the ring reset
-                                     until the chain first moves after it
+``ring_out``                         0, the default bit 0, from the second
+                                     rising ``ring_clk`` edge after
+                                     ``ring_rst_n`` falls until the chain first
+                                     moves after the reset
 ===================================  =========================================
 
 A core reset leaves the ring free to shift, but the image waits for the end of
@@ -131,9 +137,14 @@ block are visible at the ports only where the table says so.
        register and is written in the next cycle. Not visible at the ports,
        because a block arrives in the port cycle that accepts its last word.
    * - Capture write and traceback read on one decision memory
-     - The write goes first and the engine stalls for one cycle. An engine
-       loses at most 32 cycles per block, which leaves the rate unchanged.
+     - The write goes first and the read waits one cycle. The engine reads up
+       to four words ahead, so the walk stalls only when that queue is empty.
        Visible only in the timing of ``dec_valid``.
+   * - Writes of two traceback engines to one reorder bank
+     - The lower-numbered lane is written first and the other engine waits,
+       holding its walk while its output word is full. The output read of
+       that bank goes ahead of both. Visible only in the timing of
+       ``dec_valid``.
    * - Traceback writes and output read on one reorder bank
      - The order is free. A block is read only after its six words are
        written, and its place is written again only after it has been read,

@@ -232,7 +232,9 @@ A traceback engine starts at step 255 from the best end state that the tile
 reported with ``last`` and walks back one step per cycle to step 32, giving the
 decided symbols of steps 223 down to 32. It reads each memory word once and
 takes the word's second step of that slot from a register. A capture write has
-priority over a traceback read, and the engine stalls for that cycle.
+priority over a traceback read, which then waits one cycle. The engine reads up
+to four words ahead of its walk, so such a wait stalls the walk only when that
+queue is empty.
 
 Reorder and output
 ------------------
@@ -390,7 +392,11 @@ scan_in, scan_out       in,  20    clk or       scan chains 0 to 15 (tile t has 
                         out        ring_clk     2t+1), 16 to 18 (top core), 19 (ring)
 ======================  ===  ====  ===========  ========================================
 
-Inputs are registered at the port and outputs leave from registers.
+Inputs are registered at the port and outputs leave from registers, except the
+scan ports. ``scan_en`` goes straight to the scan flops and clock gates, and each
+scan input and output is the first or last flop of its chain. Chains 16 to 19
+are built by the layout's scan insertion, so in the RTL ``scan_in[19:16]`` are
+unread and ``scan_out[19:16]`` are tied low.
 
 Configuration ring
 ==================
@@ -411,6 +417,13 @@ Bits   Field        Default  Meaning
 35:20  image_block  0        number of the first block that used the core's
                              current image, modulo 65536 (status)
 =====  ===========  =======  ================================================
+
+The defaults are the values after a reset of their own domain, the shift after
+a ring reset and the status fields after a core reset. Bits 35:4 of the chain
+always show the ring's copy of the status, which has no reset, so that a read
+after a ring reset still returns the core's counts. After power-up the copy is
+undefined until the first snapshot taken after the end of the core reset has
+reached the ring.
 
 The image crosses to ``clk`` by a four-phase request and acknowledge with held
 data. The update register is copied into a separate crossing register only while
@@ -444,9 +457,8 @@ seen and three ``clk`` cycles for each edge of the acknowledge, about seven
 ``ring_clk`` cycles in all. A change therefore waits at most one round trip for
 the next snapshot and three more ``ring_clk`` cycles for its transfer. During a
 core reset the copy keeps the last snapshot taken before it. Within 16
-``ring_clk`` cycles after ``ring_rst_n`` rises the copy may read as the defaults
-or as an older snapshot. Each load of bits 35:4 gives the fields of a single
-snapshot.
+``ring_clk`` cycles after ``ring_rst_n`` rises the copy may still hold an older
+snapshot. Each load of bits 35:4 gives the fields of a single snapshot.
 
 Resets
 ======
