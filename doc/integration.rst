@@ -65,17 +65,22 @@ The chip delivers ``clk`` to that pin. ``ring_clk`` enters on the west edge at
 ====================================  =========  =========  =========
 Clock arrival from the ``clk`` pin    SS         TT         FF
 ====================================  =========  =========  =========
-mean at the top's registers           468.0 ps   n/a        268.1 ps
+mean at the top's own registers       473.9 ps   348.2 ps   275.4 ps
 top Liberty, clock tree path, min     319.1 ps   230.0 ps   178.2 ps
 top Liberty, clock tree path, max     493.2 ps   361.1 ps   286.0 ps
-tile Liberty, clock tree path, max    192.8 ps   142.8 ps   115.3 ps
+mean at the tile's registers, from    196.0 ps   141.3 ps   111.3 ps
+the tile's own ``clk`` pin
 ====================================  =========  =========  =========
 
-The mean arrival is the flow's figure on extracted wires at the final stage,
-which loads the slow and fast corners only. The clock tree paths are read from
-the Liberty views at the middle of their slew index. The top's maximum path
-ends inside the tiles, whose own trees add the tile's insertion to the top's
-branch.
+The mean arrivals are the sign-off's figures. The clock tree paths are read
+from the top's Liberty views at the middle of their slew index, and the
+maximum path ends inside the tiles, whose own trees add the tile's insertion
+to the top's branch. The top's tree is balanced so that the tiles' registers
+and the top's own registers see the clock at about the same time. Over all
+42,015 registers of the flat layout the skew is 32.2 ps at SS and 15.4 ps at
+FF (``make check-skew``). The clock skew over the top's own registers is
+19.7 ps and the port skew at most 6.3 ps at SS. ``ring_clk`` arrives at the ring's registers 94.4 ps after its pin at
+SS.
 
 Supplies
 ========

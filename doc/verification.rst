@@ -259,6 +259,19 @@ simulator (see ``tools/``).
 The plusarg ``+verilator+rand+reset+2`` takes effect: a bench variable without
 an initializer prints as ``00000000`` without it and as a random value with it.
 
+Continuous integration
+----------------------
+
+``.ci/run`` calls ``make ci``, which runs the model tests, both benches with
+coverage and mutants, each level through placement with its constraint,
+supply, equivalence and floorplan and scan checks, and the early sign-off of
+both levels. On a clean clone of commit 99e16b5 with an empty ``HOME`` it took
+792 s and ended with ``checks: 13 passed, 0 failed``. That run shared the
+machine with a whole sign-off of both levels, so it is slower than on an idle
+machine. The top's bench took 420 s of it, most of that in its mutant check,
+and the tile's bench 112 s. The layout targets and the early sign-off of both
+levels took 251 s together.
+
 Results
 =======
 

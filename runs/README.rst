@@ -28,4 +28,7 @@ eco.rst            mlsd_tile  ECO, no change  +32.0     0         +14.4      non
 eco.rst            mlsd_top   ECO, no change  +58.3     0         +6.3       none      0      90,132
 eco.rst            mlsd_tile  ECO trial       +48.8     0         +16.1      none      0      7,061
 eco.rst            mlsd_top   ECO trial       +37.1     0         +15.0      none      0      90,132
+clean_signoff.rst  mlsd_tile  sign-off        +40.0     0         +14.0      0         0      7,061
+clean_signoff.rst  mlsd_top   sign-off        +36.4     0         +5.2       0         0      90,132
+clean_signoff.rst  flat       flat timing     +32.3     0         +11.3      none      none   90,132
 =================  =========  ==============  ========  ========  =========  ========  =====  ==========

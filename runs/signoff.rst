@@ -71,3 +71,7 @@ planted in the top's own units (``tests/faults/``) stand in for it through the
 Not checked here: the DRC deck's windows outside its sample (the top's memory pin
 edges are checked in full by ``make check-memory-edges``), current density, and
 timing with the memories' real views, which the kit does not have.
+
+The top's mutant check was made to run by the byte-write change recorded in the
+specification, section Changes after freeze, and both levels then passed in one
+clean run (*Clean sign-off run*).

@@ -7,65 +7,90 @@ on the previous symbol with per-survivor field hypotheses, and delivers 6
 decided symbols per core cycle to the FEC decoder. It is built on ASAP7 at
 1.0 GHz as one top level (`mlsd_top`, with all 15 SRAMs) and eight instances of
 one hardened tile (`mlsd_tile`), about 256,000 placed cells in a strip of
-919.6 x 98.0 um.
+919.62 x 98.01 um.
 
 ![routed top level: the top region with its SRAM rows at the west end, the eight tiles east of it](runs/top_route.png)
 
+## Status
+
+This is release 1.0, and both levels are signed off. One `make signoff` from a
+clean checkout of commit 99e16b5, with an empty build folder, ended with
+`SIGNOFF PASS mlsd_tile: 28 passed` and `SIGNOFF PASS mlsd_top: 32 passed`, and
+all 13 project checks passed. `signoff run --release` on the same layouts passed
+at both levels (run record *Clean sign-off run*,
+[runs/clean_signoff.rst](runs/clean_signoff.rst)). All figures below come from
+that run. The release commit differs from 99e16b5 only in documents and run
+records. Figures that involve the SRAMs rest on their typical-only views and are
+estimates (est.).
+
+| Target | Limit | Tile | Top |
+|---|---|---|---|
+| Core clock, setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | +40.0 ps | +36.4 ps (est.) |
+| Hold at FF | 8 ps uncertainty | +14.0 ps | +5.2 ps (est.) |
+| Shift mode, 100 MHz, setup / hold | met | +4,598.6 / +14.0 ps | +754.4 / +5.2 ps (est.) |
+| Flat timing through all eight tiles, register to register | met | | setup / hold: func SS +32.3 / +34.8 ps, func FF +453.5 / +11.3 ps, shift SS +752.8 / +36.7 ps, shift FF +885.1 / +13.0 ps (est.) |
+| Skew over every register | 100 ps | 10.6 ps | 19.7 ps own; flat over 42,015 registers 32.2 ps at SS, 15.4 ps at FF |
+| Skew between neighbouring tile clock pins, and tile 0 against the hop column | 20 ps | | 5.4 ps at SS, 3.5 ps at FF; 0.7 ps and 3.4 ps |
+| Port budgets from the mean clock arrival | 450 / 500 / 400 ps, ring and shift 5 ns | met (hop budgets 500 ps in, -51 ps hold) | met |
+| SLVT share of cells | at most 25% | 12.4% | 4.8% |
+| Inter-tile nets | unbuffered, under 15 um | | 2,080 nets, unbuffered, longest 5.52 um |
+| Static IR drop per rail | 0.5% tile, 2.5% top | 0.32% | 1.40% VDD, 0.99% VSS (est.) |
+| Power on the workload at TT | | 11.3 mW | 213.5 mW, tiles included (est.) |
+| Throughput | 6 symbols per cycle | | 6.0 |
+| Decisions against the model | bit for bit | 5 runs pass | 12 runs pass |
+| Coverage | 90% of lines and branches | 100% / 100% | 100% / 100% |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 27 of 30, 19 of 20 |
+| DRC and LVS | no error beyond a stock block's | pass | pass |
+| Outline | fixed at RTL freeze | 76.248 x 92.6 um (7,060.6 um²) | 919.62 x 98.01 um (90,132 um²) |
+
+Open and unchecked:
+
+- The SRAMs have typical-only timing and power views and no layout. The GDS
+  draws each memory as its LEF pins, with the supply straps pulled back from
+  the signal pins ([runs/top_drc.rst](runs/top_drc.rst)).
+- The DRC deck runs on a sample of windows (184 of the top's 920, 36 of the
+  tile's 80). The memories' pin edges are checked in full by
+  `make check-memory-edges`.
+- Current density in the grid is not judged. The kit gives no limits.
+- The sign-off's equivalence of each netlist with its RTL holds `scan_en` at 0.
+  In the tile, 536 of its 14,372 compare points rest on 20,000 random cycles
+  and not on a proof.
+- Surviving mutants (tile 1, top 4) are explained in
+  [doc/verification.rst](doc/verification.rst).
+
 The specification is [doc/specification.rst](doc/specification.rst), with the
-ports and registers in [doc/interface.rst](doc/interface.rst), integration notes
-in [doc/integration.rst](doc/integration.rst), the design review in
-[doc/design_review.rst](doc/design_review.rst) and the test plan in
+ports and registers in [doc/interface.rst](doc/interface.rst), integration
+notes in [doc/integration.rst](doc/integration.rst), the design review in
+[doc/design_review.rst](doc/design_review.rst) and the verification plan in
 [doc/verification.rst](doc/verification.rst). Layout runs are recorded in
 [runs/](runs/README.rst).
 
-## Status
+## Building and testing
 
-The figures below come from the layouts and sign-off runs of commit ab16bf3,
-whose RTL has been frozen since commit 539379a, with the outline. Later commits
-change documents, records and checks only.
+The project needs the machine's `signoff` command, which is its sign-off, and
+the synthesis, layout, simulation and equivalence tools named with their
+versions in [tools/README.rst](tools/README.rst). Python 3 with numpy and
+pytest runs the reference model. `build/` holds every output and may be a link
+to a cache folder.
 
-Closed: the tile is signed off, since `signoff run signoff/mlsd_tile.toml` ends
-with `SIGNOFF PASS mlsd_tile: 27 passed`. Open: the top level is not signed off.
-Its whole run ends with `SIGNOFF OPEN mlsd_top (not signed off): 30 passed; open:
-mutants`, and the one open item is listed in [signoff/pending](signoff/pending).
+| Command | What it does |
+|---|---|
+| `make ci` | the test command that `.ci/run` calls: model tests, both benches with coverage and mutants, both levels through placement with their checks, equivalence, early sign-off; ends with `checks: N passed, N failed` |
+| `make` | both levels to GDS, with the tile's views |
+| `make signoff` | both levels from their sources to GDS, the sign-off command on each, then the project's own checks |
+| `make handoff` | each level's GDS, LEF, Liberty, netlist, SPEF, SDC and database in `build/handoff/` |
+| `make tile-eco`, `make top-eco` | the ECO stage on each level's routed database |
 
-| Target | Limit | Tile | Top | Run |
-|---|---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C) | 1.0 GHz, 30 ps uncertainty, 5% OCV | +40.0 ps | +36.4 ps | whole sign-off of each level (runs/signoff.rst) |
-| Hold at SS and FF | 8 ps uncertainty | +14.0 ps (FF) | +5.2 ps (FF) | whole sign-off of each level |
-| Shift mode, 100 MHz | setup and hold | +4,598.6 / +14.0 ps | +754.4 / +5.2 ps | whole sign-off of each level |
-| Flat timing through all eight tiles | setup and hold, register to register | | setup / hold: func SS +32.3 / +34.8 ps, func FF +453.5 / +11.3 ps, shift SS +752.8 / +36.7 ps, shift FF +885.1 / +13.0 ps | `make check-flat-timing` on the final layout |
-| Skew over every register, tiles and top | 100 ps | 10.6 ps (own) | 19.7 ps (own); flat over 42,015 registers 32.2 ps at SS, 15.4 ps at FF | sign-off; `make check-skew` on the final layout |
-| Skew between neighbouring tile clock pins, and tile 0 against the hop column | 20 ps | | 5.4 ps (SS), 3.5 ps (FF); 0.7 ps (SS), 3.4 ps (FF) | `make check-skew` on the final layout |
-| Port budgets | 450 / 500 / 400 ps, ring 5 ns, shift 5 ns, from the mean clock arrival | hop budgets 500 ps, -51 ps hold | met | sdc and slack checks of the whole sign-off |
-| SLVT share | at most 25% | 12.4% | 4.8% | `make check-slvt` on the final layout |
-| Starting utilization | tile 58%, top region 52% | 58% (66.2% placed) | 52% (54.1% placed) | floorplan logs, `make check-floorplan` |
-| Channels between tiles | at most 10 um | | 5.4 um | `make check-floorplan` |
-| Inter-tile nets | unbuffered, under 15 um | | 2,080 nets, none buffered, longest 5.52 um | `make check-hops` on the final layout |
-| Static IR drop per rail | 0.5% tile, 2.5% top | 0.32% | 1.40% VDD, 0.99% VSS | whole sign-off (runs/top_ir.rst) |
-| Throughput | 6 symbols per cycle | | 6.0000 | bench run test=workload |
-| Decisions against the model | bit for bit | 5 runs pass | 12 runs pass | bench of each level |
-| Coverage | 90% lines and branches | 100% / 100% | 100% / 100% | whole sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | not run (tool fault, pending) | whole sign-off |
-| DRC and LVS | no error beyond a stock block's | pass | pass | whole sign-off; `make check-memory-edges` |
-| Outline | fixed at RTL freeze | 76.248 x 92.6 um | 919.62 x 98.01 um | specification, Outline at RTL freeze |
+## Repository
 
-Open items:
-
-- The top's mutant check cannot run on this RTL (a fault of the sign-off
-  command, so its pending row starts with `tool:`). The check writes the
-  decision lanes' byte write back as a part-select with a negative start, which
-  Verilator 5.046 reads as bits 7:0, so the bench fails before any mutant is
-  drawn although it passes on the RTL. Three faults planted in the top's own
-  units (`tests/faults/`, the `faults` check) stand in for it, and all three are
-  caught. The top's logic therefore has no mutant score.
-- The tile keeps one surviving mutant (a sample-store clock-gate enable) that
-  legal tile traffic cannot reach, as *bardiglio-mlsd verification* explains.
-- The SRAMs have typical-only timing and power views and no layout. Every figure
-  that rests on them (memory paths, power, drop) is an estimate, and the GDS
-  draws each memory as its LEF pins, with the supply straps pulled back from the
-  signal pins as runs/top_drc.rst explains.
-- The DRC deck samples a fifth of the top's windows. The memories' pin edges are
-  checked in full by `make check-memory-edges`, and the rest only in the sample.
-- Current density in the grid is not judged, and the top's drop rests on
-  typical-only memory power.
+| Folder | Content |
+|---|---|
+| `rtl/`, `models/` | RTL, one module per file, and the SRAM models |
+| `model/`, `tests/` | reference model, case generator and cases, planted faults |
+| `tb/` | testbenches of the top and the tile |
+| `constraints/` | SDC of both levels |
+| `flow/` | layout scripts by level and stage |
+| `scripts/` | the project's own checks, CI and sign-off make fragments |
+| `tools/` | all that is specific to the four tools |
+| `signoff/` | limits, sign-off configuration of each level |
+| `doc/`, `runs/` | documents, run records and pictures |
