@@ -31,4 +31,6 @@ eco.rst            mlsd_top   ECO trial       +37.1     0         +15.0      non
 clean_signoff.rst  mlsd_tile  sign-off        +40.0     0         +14.0      0         0      7,061
 clean_signoff.rst  mlsd_top   sign-off        +36.4     0         +5.2       0         0      90,132
 clean_signoff.rst  flat       flat timing     +32.3     0         +11.3      none      none   90,132
+release.rst        mlsd_tile  release         +40.0     0         +14.0      0         0      7,061
+release.rst        mlsd_top   release         +36.4     0         +5.2       0         0      90,132
 =================  =========  ==============  ========  ========  =========  ========  =====  ==========

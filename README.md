@@ -19,8 +19,11 @@ clean checkout of commit 99e16b5, with an empty build folder, ended with
 all 13 project checks passed. `signoff run --release` on the same layouts passed
 at both levels (run record *Clean sign-off run*,
 [runs/clean_signoff.rst](runs/clean_signoff.rst)). All figures below come from
-that run. The release commit differs from 99e16b5 only in documents and run
-records. Figures that involve the SRAMs rest on their typical-only views and are
+that run. Release 1.0 is commit 3a591db, which differs from 99e16b5 only in
+documents and run records. On it, `make signoff` from a clean checkout and
+`signoff run --release` of both levels passed again, with the same layouts
+and figures (run record *Release 1.0*, [runs/release.rst](runs/release.rst)).
+Figures that involve the SRAMs rest on their typical-only views and are
 estimates (est.).
 
 | Target | Limit | Tile | Top |
