@@ -265,12 +265,12 @@ Continuous integration
 ``.ci/run`` calls ``make ci``, which runs the model tests, both benches with
 coverage and mutants, each level through placement with its constraint,
 supply, equivalence and floorplan and scan checks, and the early sign-off of
-both levels. On a clean clone of commit 99e16b5 with an empty ``HOME`` it took
-792 s and ended with ``checks: 13 passed, 0 failed``. That run shared the
-machine with a whole sign-off of both levels, so it is slower than on an idle
-machine. The top's bench took 420 s of it, most of that in its mutant check,
-and the tile's bench 112 s. The layout targets and the early sign-off of both
-levels took 251 s together.
+both levels. On a clean clone of commit 1ed3f56 with an empty ``HOME``, on an
+otherwise idle machine, it took 551 s and ended with ``checks: 13 passed, 0
+failed``. The top's bench took 326 s of it, most of that in its mutant check,
+and the tile's bench 68 s. The layout targets and the early sign-off of both
+levels took 153 s together. An earlier run on commit 99e16b5, sharing the
+machine with a whole sign-off of both levels, took 792 s.
 
 Results
 =======
