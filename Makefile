@@ -4,6 +4,7 @@ include tools/tools.mk
 include flow/common/common.mk
 include flow/tile/tile.mk
 -include flow/top/top.mk
+-include eco/gray_symbols.mk
 include flow/handoff.mk
 include scripts/ci.mk
 -include scripts/netlist_sim.mk
