@@ -22,6 +22,9 @@ EQUIV         = tools/equiv.sh
 
 TOOL_VERSIONS = $(SYNTH_VERSION) $(PNR_VERSION) $(SIM_VERSION) $(EQUIV_VERSION)
 
+# flat timing and skew through the tiles, in the layout tool's own timer
+STA           = $(PNR_TOOL) -exit -no_init -no_splash -threads $(THREADS)
+
 export PNR_HOOK
 
 # clock tree options of the layout tool's own; the bound keeps its tree builder from
