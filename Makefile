@@ -5,6 +5,7 @@ include flow/common/common.mk
 include flow/tile/tile.mk
 -include flow/top/top.mk
 -include eco/gray_symbols.mk
+-include eco/gray_symbols_checks.mk
 include flow/handoff.mk
 include scripts/ci.mk
 -include scripts/netlist_sim.mk

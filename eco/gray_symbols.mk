@@ -5,7 +5,7 @@ ECO_PATCH := eco/gray_symbols.patch
 ECO_TOML  := signoff/mlsd_top_eco.toml
 ECO_FINAL := $(ECO_DIR)/final/$(TOP)
 
-.PHONY: eco-sources eco-synth eco-layout eco-final eco-bench eco-signoff
+.PHONY: eco-sources eco-synth eco-layout eco-final eco-bench
 eco-sources: $(ECO_SRC)/design.json
 eco-synth:   $(ECO_DIR)/synth/$(TOP).v
 eco-layout:  $(ECO_DIR)/eco.odb
@@ -64,7 +64,7 @@ $(ECO_DIR)/start.odb: $(ECO_DIR)/start.key | $(TOP_DIR)/final.odb
 	@mkdir -p $(@D)
 	@cp $(TOP_DIR)/final.odb $@
 
-$(eval $(call pnr_stage,$(ECO_DIR),eco,start,$(ECO_DIR)/start.odb,eco/gray_symbols.tcl $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/hops.tcl $(TOP_SHARED),$(LIB_FAST) $(FILL_CELLS)))
+$(eval $(call pnr_stage,$(ECO_DIR),eco,start,$(ECO_DIR)/start.odb,eco/gray_symbols.tcl $(FLOW_COMMON)/eco.tcl $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/hops.tcl $(TOP_SHARED),$(LIB_FAST) $(FILL_CELLS)))
 $(eval $(call pnr_stage,$(ECO_DIR),final,eco,$(ECO_DIR)/eco.odb,$(TOP_FLOW)/final.tcl $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/bumps.tcl $(TOP_SHARED),$(LIB_FAST)))
 
 $(ECO_FINAL).gds: $(ECO_DIR)/final.odb $(TILE_GDS) $(MEMORY_BOXES)
@@ -75,9 +75,6 @@ runs/eco_route.png: $(ECO_DIR)/final.odb $(FLOW_COMMON)/picture.tcl
 	@EXTRA_LEFS="$(MEMORY_LEFS) $(TILE_LEF)" $(call picture,$(ECO_FINAL).def,$(ECO_DIR)/route.png)
 	@cp $(ECO_DIR)/route.png $@
 
-# the sign-off's checks of the sources alone, for continuous integration
+# lock, design and bench of the patched copy, for continuous integration
 eco-bench: $(ECO_SRC)/design.json
 	signoff run $(ECO_TOML) --only lock,design,bench --out $(SIGNOFF_RUNS)/ci_eco_bench
-
-eco-signoff: eco-final eco-synth signoff-top
-	signoff run $(ECO_TOML)

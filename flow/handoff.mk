@@ -13,8 +13,9 @@ MODES   := func shift
 handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v .odb $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef) \
   $(foreach mode,$(MODES),_$(mode).sdc))
 
+# hand-offs of other layouts, such as an ECO's, and their read-back go after the levels'
 .PHONY: handoff handoff-tile handoff-top
-handoff: handoff-tile handoff-top
+handoff: handoff-tile handoff-top $(HANDOFF_EXTRA)
 handoff-tile: $(call handoff_files,$(TILE))
 handoff-top: $(call handoff_files,$(TOP))
 
@@ -82,7 +83,7 @@ $(HANDOFF)/$(TOP)/$(TOP)_%.sdc: $(TOP_VIEWS)/$(TOP)_%.sdc
 
 # each level's LEF and Liberty read back in fresh sessions, one corner each
 .PHONY: handoff-readback
-handoff-readback: $(HANDOFF)/readback.txt
+handoff-readback: $(HANDOFF)/readback.txt $(READBACK_EXTRA)
 
 $(HANDOFF)/readback.txt: $(call handoff_files,$(TILE)) $(call handoff_files,$(TOP)) scripts/read_views.tcl
 	@rm -f $@.tmp

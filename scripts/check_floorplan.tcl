@@ -68,6 +68,10 @@ set height [um [$die yMax]]
 set tech [[ord::get_db] getTech]
 
 # cells by kind
+# fill and decap take every gap of a routed level, so UTILIZATION_WITHOUT_SPACERS=1 leaves
+# them out of the utilization
+set without_spacers [expr {[info exists ::env(UTILIZATION_WITHOUT_SPACERS)] && $::env(UTILIZATION_WITHOUT_SPACERS) eq "1"}]
+set spacers 0
 set tiles {}
 set memories {}
 set cells {}
@@ -78,6 +82,8 @@ foreach inst [$block getInsts] {
         lappend tiles $inst
     } elseif {[$master isBlock]} {
         lappend memories $inst
+    } elseif {$without_spacers && [$master getType] eq "CORE_SPACER"} {
+        incr spacers
     } elseif {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST} || [string match TAPCELL* [$master getName]]} {
         lappend physical $inst
     } else {
@@ -145,7 +151,8 @@ if {$design eq "mlsd_top"} {
 }
 set measured [expr {$region_area > 0 ? $used / $region_area : 0}]
 result [expr {abs($measured - $goal) <= $utilization_tolerance}] utilization \
-    [format "%.1f%% of %.0f um2, target %.0f%% within %.0f points" [expr {100 * $measured}] $region_area [expr {100 * $goal}] [expr {100 * $utilization_tolerance}]]
+    [format "%.1f%% of %.0f um2, target %.0f%% within %.0f points%s" [expr {100 * $measured}] $region_area [expr {100 * $goal}] [expr {100 * $utilization_tolerance}] \
+        [expr {$without_spacers ? ", $spacers fill and decap cells left out" : ""}]]
 
 # macros
 foreach inst $memories {

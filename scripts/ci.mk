@@ -4,7 +4,7 @@
 SIGNOFF_RUNS := $(BUILD)/signoff_runs
 
 .PHONY: model-test bench-tile bench-top early-tile early-top
-CI_TARGETS := model-test bench-tile bench-top tile-place tile-check tile-equiv check-floorplan-tile tile-views \
+CI_TARGETS := model-test bench-tile bench-top eco-bench tile-place tile-check tile-equiv check-floorplan-tile tile-views \
   early-tile top-place check-floorplan-top check-floorplan-case early-top
 
 # reference model and the generated cases
