@@ -27,3 +27,19 @@ mlsd_top,setup_slack_ns,0.036366
 mlsd_top,synth_cells,15669
 mlsd_top,timed_endpoints,24060
 mlsd_top,wire_length_um,265187
+mlsd_top_eco,bench_steady_end_ns,4236
+mlsd_top_eco,bench_steady_start_ns,3212
+mlsd_top_eco,bench_symbols_per_cycle,6
+mlsd_top_eco,cell_area_um2,3196.62
+mlsd_top_eco,core_area_um2,90132
+mlsd_top_eco,die_area_um2,90132
+mlsd_top_eco,excepted_endpoints,176
+mlsd_top_eco,exceptions,8
+mlsd_top_eco,hold_slack_ns,0.005208
+mlsd_top_eco,max_delays_ns,1
+mlsd_top_eco,period_ns,1
+mlsd_top_eco,power_mw,213.551
+mlsd_top_eco,setup_slack_ns,0.036343
+mlsd_top_eco,synth_cells,15270
+mlsd_top_eco,timed_endpoints,24060
+mlsd_top_eco,wire_length_um,265241

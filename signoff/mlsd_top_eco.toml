@@ -110,6 +110,13 @@ patch = "tests/faults/ring_update_lost.patch"
 build = "make eco-sources"
 fails = "bench"
 
+# the released layout must fail the equivalence with the patched RTL
+[[fault]]
+name = "released_layout"
+build = "cp build/mlsd_top/final/mlsd_top.def build/mlsd_top_eco/final/mlsd_top.def"
+needs = ["build/mlsd_top/final/mlsd_top.def"]
+fails = "equiv"
+
 # the change is made on the released top's routed database, whose ports, pins, outline,
 # clock tree and placement stay as they are
 [frozen]
