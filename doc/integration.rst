@@ -239,19 +239,58 @@ set of rules, so the three SPEF files of a level hold the same parasitics.
 Changes after release
 =====================
 
-A functional change after release leaves the frozen RTL, scripts and database
-as they are, so that ``make`` still rebuilds the released block. The change is
-made as an ECO:
+A functional change after release leaves the released RTL, scripts,
+constraints and databases as they are, so that ``make`` still rebuilds the
+release byte for byte. The change is made as an ECO:
 
-1. the RTL or testbench change is a patch in ``eco/``, which ``make`` applies to
-   a copy of the frozen sources,
-2. a script on the frozen routed database copies the changed logic into it
-   (synthesis of the patched copy gives the new cones, matched to the frozen
-   registers by name), reroutes the touched nets and writes a new final
-   database,
-3. the ECO has its own sign-off configuration, with the same limits, a
-   ``[frozen]`` table that names what must stay unchanged since the released
-   database, and its own targets.
+1. the RTL and testbench change is a patch in ``eco/``, which ``make`` applies
+   to a copy of the frozen sources in the build folder, with the reference
+   model's cases generated again from the patched model,
+2. a script on the released top's final database brings the changed logic in,
+   places the new cells in fill with every start cell locked, reroutes the
+   touched nets incrementally and writes a new database, which the unchanged
+   final stage turns into the DEF, netlist, parasitics and GDS,
+3. the ECO has its own sign-off configuration, with the same limits and bump
+   file, the patched copy's RTL, its synthesis as the reference of the
+   equivalence check, and a ``[frozen]`` table with the released top as its
+   start and the ECO's own targets as goals.
 
-The ECO stage of the flow (between routing and the final stage) repairs timing
-and electrical misses only, and changes no function.
+Release 1.1 is the first such change, Gray-coded symbols on ``dec_data``
+(*bardiglio-mlsd detector specification*, section Changes after release).
+
+=========================  ====================================================
+Item                       Release 1.1
+=========================  ====================================================
+Patch                      ``eco/gray_symbols.patch``
+Make rules                 ``eco/gray_symbols.mk``
+Layout script              ``eco/gray_symbols.tcl``
+Sign-off configuration     ``signoff/mlsd_top_eco.toml``
+Build folder               ``build/mlsd_top_eco`` (``src``, ``synth``,
+                           ``final``, ``views``)
+=========================  ====================================================
+
+``make`` builds both releases. ``make top-final`` gives release 1.0's top in
+``build/mlsd_top`` and ``make eco-final`` the 1.1 top in ``build/mlsd_top_eco``
+from it. The tile is the same in both. ``make signoff`` runs the sign-off
+command on the tile, on the 1.0 top and on the 1.1 top, and the project's
+checks on both tops' layouts.
+
+The script of release 1.1 finds the registers by their RTL names. For each
+symbol it follows the low row bit from its register through inverters and
+buffers to the inputs whose logic reaches the output register of that bit
+alone, and gives those inputs the XNOR of their net with the high row bit's
+``QN``, which is ``s[1] ^ s[0]`` in the polarity of the net that it replaces.
+The row register's own hold path and the scan chain keep the old net. Each gate
+goes into the nearest run of fill cells that covers it, a run that ends flush
+with the gate taken first, and the fill stage fills what is left of the run.
+The script stops with an error where a net joins the output register's logic
+with any other register's, so a netlist of another shape cannot be patched
+wrongly.
+
+The ECO stage of the flow, between routing and the final stage, changes no
+function. It times the routed database on extracted wires read for each
+corner and repairs what is left of setup, hold, slew, capacitance and fanout.
+Where nothing is left it passes the database on unchanged. Otherwise the new
+and resized cells are legalised with every other cell locked, the nets on
+their pins lose their wires, and an incremental global route and a detailed
+route join them again. The changes are listed in ``reports/eco.changes.rpt``.

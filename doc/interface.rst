@@ -34,7 +34,8 @@ the same cycle are both taken. Neither port can refuse a word. A sample word
 that finds the buffer full is dropped and counted, as described under Where
 requests meet.
 
-The decision port gives 24 words per block, blocks in order. It has no fixed
+The decision port gives 24 words per block, blocks in order. From release 1.1
+each symbol of a word is Gray-coded, as in Traceback and output. It has no fixed
 latency, and at the sustained input of 0.75 sample words per cycle it gives
 0.75 decision words per cycle.
 

@@ -139,7 +139,9 @@ decision byte of step ``n``. The decided symbol for sample ``192k+n`` is
 
 The output sends the decided symbols in sample order on ``dec_data``, eight
 per word, the earliest in bits 1:0 and the latest in bits 15:14, one word in
-each cycle that ``dec_valid`` is high. Block ``k`` gives exactly 24 words, and
+each cycle that ``dec_valid`` is high. From release 1.1 each symbol ``s`` is
+sent as its Gray code ``{s[1], s[1] ^ s[0]}``, so the levels -3, -1, +1 and +3
+read 00, 01, 11 and 10. Release 1.0 sends ``s`` itself. Block ``k`` gives exactly 24 words, and
 blocks leave strictly in order. Gaps between words carry no meaning.
 
 Block schedule
@@ -833,3 +835,34 @@ Reset, counted in              Must clear (cycles)                             N
 
 A low time must meet both rows of its reset. The ``clk`` part of ``rst_n`` is
 more than three times what it must clear.
+
+Changes after release
+=====================
+
+A change after release leaves the released RTL, scripts, constraints and
+databases as they are, so that ``make`` still builds the release, and is made
+as an ECO on the released top's routed database. *bardiglio-mlsd integration
+notes*, section Changes after release, gives the procedure.
+
+=======  =================================================
+Release  Change
+=======  =================================================
+1.0      first release
+1.1      Gray-coded symbols on ``dec_data``
+=======  =================================================
+
+Gray-coded decisions
+--------------------
+
+The FEC decoder takes each PAM4 symbol as a Gray-coded bit pair, so from
+release 1.1 bits 2i+1:2i of a decision word carry ``{s[1], s[1] ^ s[0]}`` for
+the decided symbol ``s`` (Traceback and output). The ports and their timing,
+``dec_valid``, the word and block order, the ring, the status and the tiles are
+those of release 1.0.
+
+The change lies in the reorder unit's output register alone. Bit ``2i`` of
+``dec_data`` takes the XOR of row bits ``2i+1`` and ``2i`` where it took row
+bit ``2i``, and bit ``2i+1`` is unchanged. ``eco/gray_symbols.patch`` holds the
+change of ``rtl/mlsd_top_reorder.sv`` together with the same mapping in the
+testbench's golden package and in the reference model, whose cases are
+generated again from it.

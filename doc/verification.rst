@@ -439,3 +439,37 @@ Mutant      Why no legal input shows it
             never happens.
 ==========  ====================================================================
 
+Release 1.1
+===========
+
+Release 1.1 sends Gray-coded symbols on ``dec_data``. Its bench is the top
+bench with ``eco/gray_symbols.patch`` applied, run on the patched copy in
+``build/mlsd_top_eco/src``. There the golden package maps each symbol of a
+decoded block to its Gray code, and the runs that replay a model case read the
+cases that the patched model generates again. The crafted blocks' own checks
+read the golden's symbols before that mapping, so they are unchanged.
+
+The twelve runs of Top-level runs all end with ``BENCH PASS``, with the same
+core cycles and words checked as in Results. Every run that replays a model
+case first finds the golden equal to the regenerated case. Coverage is 100% of
+lines (833) and of branches (292).
+
+The mutant check draws the same 50 mutants as on release 1.0, since the patch
+moves only line numbers in ``rtl/mlsd_top_reorder.sv``. It catches 27 of 30 and
+19 of 20, and the survivors are mutants 6, 11, 21 and 99, with the reasons
+given in Top mutants, which the change does not touch. No mutant falls in the
+Gray mapping. Three edits of it, each made by hand on a copy that is not kept,
+each failed the workload, directed, noisy and bursts runs in the first block:
+the 1.0 mapping, the XOR of symbol 7 dropped, and bit 9 of ``dec_data`` stuck
+at 0.
+
+The three planted faults of the top reach the patched copy through its rebuild
+(``make eco-sources``), and the bench catches each: tap_commit_without_mask in
+reset_core, ring_update_lost in ring_update, and decision_byte_swap in
+workload. A fourth fault puts release 1.0's layout in place of the ECO's, and
+the sign-off's equivalence with the patched RTL must fail on it.
+
+``make ci`` runs ``eco-bench`` (lock, design and bench of
+``signoff/mlsd_top_eco.toml``) after the top's bench. It took 40 s with the
+patched copy already made, and making the copy with its cases takes about 2 s.
+

@@ -1,11 +1,3 @@
-# Steps of the ECO stage, shared by both levels. The stage reads the routed database,
-# times it on extracted wires read for each corner, and repairs only what is left of
-# setup, hold, slew, capacitance and fanout. Where nothing is left it changes nothing and
-# the database passes on as it is; otherwise the new and resized cells are legalised
-# with every other cell locked, the nets on their pins lose their wires, and the
-# incremental global route and a detailed route join them again. What changed is
-# written to reports/eco.changes.rpt.
-
 # eco_parasitics: the router's wires extracted, written once and read for each corner
 proc eco_parasitics {name} {
     global results
