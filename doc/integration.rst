@@ -207,7 +207,9 @@ Views
 =====
 
 ``make handoff`` writes the views of each level from its final database into
-``build/handoff/LEVEL``, and ``make handoff-readback`` reads them back.
+``build/handoff/LEVEL``, and ``make handoff-readback`` reads them back. Release
+1.1's top has its views in ``build/handoff/mlsd_top_eco``, written the same way
+from the ECO's final database.
 
 =============  ==================================================================
 View           Content

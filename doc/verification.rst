@@ -470,6 +470,9 @@ workload. A fourth fault puts release 1.0's layout in place of the ECO's, and
 the sign-off's equivalence with the patched RTL must fail on it.
 
 ``make ci`` runs ``eco-bench`` (lock, design and bench of
-``signoff/mlsd_top_eco.toml``) after the top's bench. It took 40 s with the
-patched copy already made, and making the copy with its cases takes about 2 s.
+``signoff/mlsd_top_eco.toml``) after the top's bench. On a clean clone of
+commit a089cb0 with an empty ``HOME``, ``.ci/run`` took 645 s and ended with
+``checks: 14 passed, 0 failed``, with ``eco-bench`` 31 s of it (the patched
+copy and its cases included) and the top's bench 358 s. The machine was shared
+with a whole ``make signoff`` during that run.
 
