@@ -283,8 +283,10 @@ buffers to the inputs whose logic reaches the output register of that bit
 alone, and gives those inputs the XNOR of their net with the high row bit's
 ``QN``, which is ``s[1] ^ s[0]`` in the polarity of the net that it replaces.
 The row register's own hold path and the scan chain keep the old net. Each gate
-goes into the nearest run of fill cells that covers it, a run that ends flush
-with the gate taken first, and the fill stage fills what is left of the run.
+goes into the nearest run of touching fill cells that covers it, within 20
+rows of its load. A run that ends flush with the gate is taken over one that
+leaves a gap, unless that one is more than 2 um nearer, and the fill stage
+fills the gap.
 The script stops with an error where a net joins the output register's logic
 with any other register's, so a netlist of another shape cannot be patched
 wrongly.

@@ -38,4 +38,7 @@ eco_gray.rst       mlsd_top   ECO sign-off    +36.3     0         +5.2       0  
 release_1_1.rst    mlsd_tile  sign-off        +40.0     0         +14.0      0         0      7,061
 release_1_1.rst    mlsd_top   sign-off, 1.0   +36.4     0         +5.2       0         0      90,132
 release_1_1.rst    mlsd_top   sign-off, 1.1   +36.3     0         +5.2       0         0      90,132
+release_1_1.rst    mlsd_tile  release         +40.0     0         +14.0      0         0      7,061
+release_1_1.rst    mlsd_top   release, 1.0    +36.4     0         +5.2       0         0      90,132
+release_1_1.rst    mlsd_top   release, 1.1    +36.3     0         +5.2       0         0      90,132
 =================  =========  ==============  ========  ========  =========  ========  =====  ==========

@@ -3,8 +3,8 @@ Release 1.1
 ===========
 
 Release 1.1 adds Gray-coded decision symbols to release 1.0 as an ECO on its
-routed top (run record *ECO: Gray-coded decision symbols*). Its design files
-are those of commit a089cb0. That commit was cloned into a fresh folder with
+routed top (run record *ECO: Gray-coded decision symbols*). It is commit
+a1f9e99, whose design files are those of commit a089cb0. That commit was cloned into a fresh folder with
 an empty build folder, and ``make signoff`` was run there. It builds the tile,
 release 1.0's top and release 1.1's top from their sources to GDS, runs the
 sign-off command on each, and then the project's checks on both tops.
@@ -82,3 +82,25 @@ top sign-off, 1.1        13:57:38  12.8 min  drc 710 s of it
 checks of the 1.1 top    14:10:23  2.5 min
 ``make signoff``         13:32:52  40.0 min  in all
 =======================  ========  ========  ================================
+
+Release run
+===========
+
+On the release commit a1f9e99, ``make signoff`` was run again in a fresh
+clone with an empty build folder, from 14:59:07 to 15:39:48 (40.7 min), with
+nothing else on the machine. It gave the same five verdict lines as above. The
+final DEFs of all three layouts, the tile's views, the 1.1 top's views and GDS
+and both read-backs are byte for byte those of the run of a089cb0, so every
+figure above holds for the release.
+
+Then ``signoff run signoff/NAME.toml --release`` ran for the three
+configurations side by side, each into its own output folder, from 15:39:48::
+
+    SIGNOFF PASS mlsd_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mlsd_top: 32 passed; not applicable: frozen, antenna
+    SIGNOFF PASS mlsd_top_eco: 33 passed; not applicable: antenna
+
+The tile's run took 12.6 min and the tops about 31 min each, since the three
+shared the machine. Each report carries ``"release": true`` and no check left
+out.
+

@@ -24,8 +24,11 @@ build folder, ended with `SIGNOFF PASS mlsd_tile: 28 passed`, `SIGNOFF PASS
 mlsd_top: 32 passed` (release 1.0's top) and `SIGNOFF PASS mlsd_top_eco: 33
 passed` (release 1.1's top), and all 28 project checks passed (run
 record *Release 1.1*, [runs/release_1_1.rst](runs/release_1_1.rst)). All
-figures below come from that run, the top's from release 1.1's layout. The
-release commit differs from a089cb0 only in documents and run records. Release 1.0 is commit 3a591db ([runs/release.rst](runs/release.rst)).
+figures below come from that run, the top's from release 1.1's layout. Release
+1.1 is commit a1f9e99, which differs from a089cb0 only in documents and run
+records. On it, `make signoff` from a clean checkout gave the same verdicts
+and byte-identical layouts, and `signoff run --release` passed for all three
+configurations. Release 1.0 is commit 3a591db ([runs/release.rst](runs/release.rst)).
 Figures that involve the SRAMs rest on their typical-only views and are
 estimates (est.).
 
