@@ -471,8 +471,9 @@ the sign-off's equivalence with the patched RTL must fail on it.
 
 ``make ci`` runs ``eco-bench`` (lock, design and bench of
 ``signoff/mlsd_top_eco.toml``) after the top's bench. On a clean clone of
-commit a089cb0 with an empty ``HOME``, ``.ci/run`` took 645 s and ended with
-``checks: 14 passed, 0 failed``, with ``eco-bench`` 31 s of it (the patched
-copy and its cases included) and the top's bench 358 s. The machine was shared
-with a whole ``make signoff`` during that run.
+commit df729ef with an empty ``HOME``, on an otherwise idle machine,
+``.ci/run`` took 608 s and ended with ``checks: 14 passed, 0 failed``, with
+``eco-bench`` 36 s of it (the patched copy and its cases included) and the
+top's bench 338 s. A run on commit a089cb0 that shared the machine with a whole
+``make signoff`` took 645 s.
 
