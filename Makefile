@@ -3,12 +3,16 @@ THREADS ?= 6
 include tools/tools.mk
 include flow/common/common.mk
 include flow/tile/tile.mk
+-include flow/tile_r12/tile_r12.mk
 -include flow/top/top.mk
 -include eco/gray_symbols.mk
 -include eco/gray_symbols_checks.mk
+-include eco/spare_cells.mk
+-include eco/spare_cells_checks.mk
 include flow/handoff.mk
 include scripts/ci.mk
 -include scripts/netlist_sim.mk
+include scripts/check_lef.mk
 include scripts/signoff.mk
 
 .DEFAULT_GOAL := all
