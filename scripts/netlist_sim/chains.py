@@ -10,9 +10,10 @@ from netlist import cell_outputs, is_constant, read_modules
 FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_")
 INVERTER = re.compile(r"^INV\w*_ASAP7_75t_")
-TILE_LOG = re.compile(r"^scan: chain (\d+) has (\d+) flops")
+TILE_LOG = re.compile(r"^scan: chain (\d+) (?:has|stitched again,) (\d+) flops")
 TOP_LOG = re.compile(r"^stitch: chain (\d+) on \S+ has (\d+) flops")
 WROTE = re.compile(r"^wrote (\S+) sha256=([0-9a-f]+)")
+ENDING = re.compile(r", ending on (\S+)")
 
 
 class ChainError(Exception):
@@ -128,6 +129,8 @@ class Design:
             except ChainError as error:
                 problems.append(f"{self.module.name}: {error}")
 
+    # a spare flop (DFFHQNx1 with its clock and data tied low) is no scan flop and holds
+    # no state of the design, so it is left out of the count
     def scan_flops(self):
         return [instance.name for instance in self.module.instances if FLOP.match(instance.master)]
 
@@ -153,9 +156,10 @@ def file_hash(path):
         return hashlib.sha256(handle.read()).hexdigest()
 
 
-# lengths that the stitch wrote in its log; where the log also holds the hash of the
-# netlist read here, the two must come from the same run
-def stitch_counts(label, netlist, source, log, problems, lines):
+# lengths that the stitch wrote in its log, the last line of a chain counting where the
+# chains were stitched again after the clock tree; where the log also holds the hash of
+# the netlist read here, the two must come from the same run
+def stitch_counts(label, netlist, source, log, problems, lines, endings):
     counts = {}
     hashes = {}
     with open(log) as handle:
@@ -163,6 +167,9 @@ def stitch_counts(label, netlist, source, log, problems, lines):
             match = TILE_LOG.match(line) or TOP_LOG.match(line)
             if match:
                 counts[int(match.group(1))] = int(match.group(2))
+                ending = ENDING.search(line)
+                if ending:
+                    endings[int(match.group(1))] = re.sub(r"\\(.)", r"\1", ending.group(1))
             match = WROTE.match(line)
             if match:
                 hashes[os.path.basename(match.group(1))] = match.group(2)
@@ -174,6 +181,15 @@ def stitch_counts(label, netlist, source, log, problems, lines):
     else:
         problems.append(f"{label}: {source} is not the netlist that {log} wrote, so the stitch ran again in between")
     return counts
+
+
+# the log names the flop next to scan_out, which ties it to this netlist where the lengths
+# of two stitches agree and the log holds no hash
+def check_endings(design, endings, problems):
+    for index, chain in design.chains.items():
+        if chain.tile is None and index in endings and chain.flops and chain.flops[0] != endings[index]:
+            problems.append(f"{design.module.name}: chain {index} ends on {chain.flops[0]}, "
+                            f"the stitch reported {endings[index]}")
 
 
 def write_package(path, chains, count):
@@ -223,8 +239,10 @@ def main():
         tile = Design(single_module(args.tile_netlist), outputs, {})
         tile.trace_all(args.tile_chains, problems)
         tile.check_coverage(args.tile_chains, problems)
+        tile_endings = {}
         tile_counts = stitch_counts(tile.module.name, args.tile_netlist, args.tile_source or args.tile_netlist,
-                                    args.tile_log, problems, lines)
+                                    args.tile_log, problems, lines, tile_endings)
+        check_endings(tile, tile_endings, problems)
         tile_flops = len(tile.scan_flops())
         blocks[tile.module.name] = tile
 
@@ -232,8 +250,10 @@ def main():
     design = Design(single_module(args.netlist), outputs, blocks)
     design.trace_all(args.chains, problems)
     design.check_coverage(args.chains, problems)
+    endings = {}
     counts = stitch_counts(design.module.name, args.netlist, args.source or args.netlist, args.log,
-                           problems, lines)
+                           problems, lines, endings)
+    check_endings(design, endings, problems)
 
     # a chain through a tile is counted in the tile's log, with any flops of this level
     reported = {}

@@ -56,6 +56,14 @@ expect_failure scan_tile_gate_off "chains: PASS
 scan: 1 of 2 chains do not return their pattern" \
     env TILE_NETLIST="$faults/tile_gate_off.v" "$scripts/run.sh" scan tile "$faults/scan_tile_gate_off"
 
+# chains 0 and 1 have the same length, so only their last flops tell the crossed log
+sed -e 's/^scan: chain 0 /scan: chain X /' -e 's/^scan: chain 1 /scan: chain 0 /' -e 's/^scan: chain X /scan: chain 1 /' \
+    "$out/scan_tile/mlsd_tile.stitch.log" > "$faults/tile_crossed.stitch.log"
+
+expect_failure scan_tile_crossed_log "FAIL mlsd_tile: chain 0 ends on
+netlist_sim: FAIL, the chains do not match the stitch" \
+    env TILE_STITCH_LOG="$faults/tile_crossed.stitch.log" "$scripts/run.sh" scan tile "$faults/scan_tile_crossed_log"
+
 expect_failure reset_tile_unknown_valid "reset: w_dec_valid unknown
 reset: control outputs unknown" \
     env TILE_NETLIST="$faults/tile_unknown_valid.v" "$scripts/run.sh" reset tile "$faults/reset_tile_unknown_valid"

@@ -25,7 +25,8 @@ rm -rf "$out"
 mkdir -p "$out"
 
 # stable copies, since the layout may rewrite its build while this runs; TILE_NETLIST
-# and TOP_NETLIST stand in for the layout's netlists to run a check on a bad copy
+# and TOP_NETLIST stand in for the layout's netlists, to run a check on a bad copy or on
+# another release, and TILE_STITCH_LOG for the log that gives the tile's chains
 designs=mlsd_tile
 if [ "$level" = top ]; then
     designs="mlsd_tile mlsd_top"
@@ -35,13 +36,23 @@ for design in $designs; do
     if [ "$design" = mlsd_tile ]; then
         path=${TILE_NETLIST:-$(layout_netlist mlsd_tile)}
         tile_source=$path
+        log=${TILE_STITCH_LOG:-$build/mlsd_tile/logs/stitch.log}
     else
         path=${TOP_NETLIST:-$(layout_netlist mlsd_top)}
         top_source=$path
+        log=$build/mlsd_top/logs/stitch.log
+    fi
+    if [ ! -f "$path" ]; then
+        echo "netlist_sim: FAIL, no netlist of $design at $path"
+        exit 1
     fi
     cp "$path" "$out/$design.v"
     if [ "$check" = scan ]; then
-        cp "$build/$design/logs/stitch.log" "$out/$design.stitch.log"
+        if [ ! -f "$log" ]; then
+            echo "netlist_sim: FAIL, no log of the chains of $design at $log"
+            exit 1
+        fi
+        cp "$log" "$out/$design.stitch.log"
     fi
     netlists="$netlists $out/$design.v"
     echo "netlist_sim: $design from $path"

@@ -2,16 +2,29 @@
 
 module tile_scan_tb;
 
+  localparam int IDLE_CYCLES = 4;
+
   logic       clk = 1'b0;
+  logic       scan_en = 1'b0;
   logic [1:0] scan_in;
   wire  [1:0] scan_out;
+  logic       shift_done;
 
   always #5 clk = ~clk;
+
+  // scan_en moves 5 ns after a rising edge of clk, in the middle of its window
+  initial begin
+    repeat (IDLE_CYCLES) @(posedge clk);
+    #5 scan_en = 1'b1;
+    wait (shift_done);
+    @(posedge clk);
+    #5 scan_en = 1'b0;
+  end
 
   // functional inputs stay unknown, since no data may reach a chain while it shifts
   mlsd_tile dut (
     .clk         (clk),
-    .scan_en     (1'b1),
+    .scan_en     (scan_en),
     .scan_in     (scan_in),
     .scan_out    (scan_out),
     .w_rst_n     (1'bx),
@@ -44,6 +57,8 @@ module tile_scan_tb;
 
   scan_shift shift (
     .clk      (clk),
+    .scan_en  (scan_en),
+    .done     (shift_done),
     .scan_in  (scan_in),
     .scan_out (scan_out)
   );
