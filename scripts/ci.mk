@@ -5,7 +5,8 @@ SIGNOFF_RUNS := $(BUILD)/signoff_runs
 
 .PHONY: model-test bench-tile bench-top early-tile early-top
 CI_TARGETS := model-test bench-tile bench-top eco-bench tile-place tile-check tile-equiv check-floorplan-tile tile-views \
-  early-tile top-place check-floorplan-top check-floorplan-case early-top
+  early-tile top-place check-floorplan-top check-floorplan-case early-top tile-r12-cts early-tile-r12 bench-tile-r12 \
+  bench-top-r12
 
 # reference model and the generated cases
 model-test:
@@ -24,3 +25,15 @@ early-tile: tile-place
 
 early-top: top-place
 	signoff run signoff/mlsd_top.toml --early $(BUILD)/mlsd_top/place.def --out $(SIGNOFF_RUNS)/ci_top_early
+
+# release 1.2: the tile through its clock tree, spare cells and hold repair, judged early,
+# and the bench of both new configurations
+.PHONY: early-tile-r12 bench-tile-r12 bench-top-r12
+early-tile-r12: tile-r12-cts
+	signoff run signoff/mlsd_tile_r12.toml --early $(BUILD)/mlsd_tile_r12/cts.def --out $(SIGNOFF_RUNS)/ci_tile_r12_early
+
+bench-tile-r12:
+	signoff run signoff/mlsd_tile_r12.toml --only lock,design,bench --out $(SIGNOFF_RUNS)/ci_tile_r12_bench
+
+bench-top-r12: eco-sources
+	signoff run signoff/mlsd_top_r12.toml --only lock,design,bench --out $(SIGNOFF_RUNS)/ci_top_r12_bench

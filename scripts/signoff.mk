@@ -1,10 +1,11 @@
-# every level from its sources to GDS, ECO stage included, the sign-off command on each, then the
-# project's own checks and the hand-off views read back; release 1.1's ECO layout comes after
-# release 1.0's levels, so that their checks still run when the ECO fails
+# every level of every release from its sources to GDS, the sign-off command on each, then the
+# project's own checks and the hand-off views read back; each release comes after the one
+# before, so that the earlier checks still run when a later layout fails
 
 .PHONY: signoff signoff-tile signoff-top signoff-eco own-checks eco-own-checks handoff-readback-levels
+.PHONY: signoff-tile-r12 signoff-top-r12 r12-own-checks
 
-signoff: own-checks eco-own-checks
+signoff: own-checks eco-own-checks r12-own-checks
 
 signoff-tile: tile-final tile-views
 	signoff run signoff/mlsd_tile.toml
@@ -26,3 +27,15 @@ own-checks: signoff-top
 
 eco-own-checks: signoff-eco
 	scripts/run_checks.sh $(ECO_CHECK_PARTS) eco-equiv eco-equiv-case eco-handoff-readback
+
+# release 1.2: the tile, then the top that reads the tile's run
+signoff-tile-r12: eco-own-checks tile-r12-final tile-r12-views
+	signoff run signoff/mlsd_tile_r12.toml
+
+signoff-top-r12: signoff-tile-r12 top-r12-final eco-synth
+	signoff run signoff/mlsd_top_r12.toml
+
+r12-own-checks: signoff-top-r12
+	scripts/run_checks.sh tile-r12-check tile-r12-check-case check-lef-r12 check-lef-case \
+	  $(TOP12_CHECK_PARTS) top-r12-equiv scan-sim-tile-r12 xsim-tile-r12 scan-sim-top-r12 xsim-top-r12 \
+	  r12-handoff-readback
