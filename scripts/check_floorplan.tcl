@@ -434,13 +434,32 @@ for {set index 0} {$index < $expected} {incr index} {
         [expr {$through eq {} ? "" : " through $through"}] [expr {$end eq {} ? "nothing" : $end}] \
         [expr {$last eq {} ? "nothing" : $last}]]
 }
+# a spare flop has its clock on a tie cell, so it holds no state of the design
+proc clock_tied {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set loose 0
+set tied 0
 foreach inst $cells {
     if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && ![dict exists $chained [$inst getName]]} {
-        incr loose
+        if {[clock_tied $inst]} {
+            incr tied
+        } else {
+            incr loose
+        }
     }
 }
 result [expr {$chains == $expected}] scan "$chains of $expected chains complete"
-result [expr {$loose == 0}] scan "$loose flops on no chain"
+result [expr {$loose == 0}] scan "$loose flops on no chain, $tied spare flops with a tied clock left out"
 
 finish

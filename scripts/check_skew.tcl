@@ -53,10 +53,22 @@ foreach pin $registers {
     }
 }
 set registers $timed
-set early [tcl::mathfunc::min {*}$arrivals]
-set late [tcl::mathfunc::max {*}$arrivals]
-set first [get_full_name [lindex $registers [lsearch -exact $arrivals $early]]]
-set last [get_full_name [lindex $registers [lsearch -exact $arrivals $late]]]
+# the extremes by position, since a value that min or max returns may print other digits
+# than the list's own copy
+set first_index 0
+set last_index 0
+for {set index 1} {$index < [llength $arrivals]} {incr index} {
+    if {[lindex $arrivals $index] < [lindex $arrivals $first_index]} {
+        set first_index $index
+    }
+    if {[lindex $arrivals $index] > [lindex $arrivals $last_index]} {
+        set last_index $index
+    }
+}
+set early [lindex $arrivals $first_index]
+set late [lindex $arrivals $last_index]
+set first [get_full_name [lindex $registers $first_index]]
+set last [get_full_name [lindex $registers $last_index]]
 lappend lines [format "registers %d, arrivals %.1f to %.1f ps, skew %.1f ps (%s to %s)" \
     [llength $registers] $early $late [expr {$late - $early}] $first $last]
 if {$late - $early > $register_limit} {

@@ -36,6 +36,6 @@ signoff-top-r12: signoff-tile-r12 top-r12-final eco-synth
 	signoff run signoff/mlsd_top_r12.toml
 
 r12-own-checks: signoff-top-r12
-	scripts/run_checks.sh tile-r12-check tile-r12-check-case check-lef-r12 check-lef-case \
+	scripts/run_checks.sh tile-r12-check tile-r12-check-case tile-r12-hold-gap check-lef-r12 check-lef-case \
 	  $(TOP12_CHECK_PARTS) top-r12-equiv scan-sim-tile-r12 xsim-tile-r12 scan-sim-top-r12 xsim-top-r12 \
 	  r12-handoff-readback

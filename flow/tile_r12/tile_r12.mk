@@ -72,6 +72,9 @@ $(R12)/views/$(TILE)_%.spef: $(R12)/views/$(TILE)_%.lib ;
 # spare reach and hold cells on the final database; release 1.0's tile, which has no
 # spare cells and 3,758 hold cells, must fail both
 .PHONY: tile-r12-check tile-r12-check-case
+tile-r12-check tile-r12-check-case: export DESIGN      = $(TILE)
+tile-r12-check tile-r12-check-case: export RESULTS     = $(R12)
+tile-r12-check tile-r12-check-case: export FLOW_DESIGN = $(R12_FLOW)
 tile-r12-check: $(R12)/final.odb
 	@mkdir -p $(R12)/checks
 	@CHECK_DB=$(R12)/final.odb $(PNR) -log $(R12)/checks/tile.log $(R12_FLOW)/check_tile.tcl > /dev/null 2>&1; \
