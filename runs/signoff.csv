@@ -11,6 +11,18 @@ mlsd_tile,setup_slack_ns,0.04002
 mlsd_tile,synth_cells,23565
 mlsd_tile,timed_endpoints,19372
 mlsd_tile,wire_length_um,141971
+mlsd_tile_r12,cell_area_um2,4153.01
+mlsd_tile_r12,core_area_um2,6681.26
+mlsd_tile_r12,die_area_um2,7060.56
+mlsd_tile_r12,excepted_endpoints,0
+mlsd_tile_r12,exceptions,2
+mlsd_tile_r12,hold_slack_ns,0.011984
+mlsd_tile_r12,period_ns,1
+mlsd_tile_r12,power_mw,10.7567
+mlsd_tile_r12,setup_slack_ns,0.034766
+mlsd_tile_r12,synth_cells,23565
+mlsd_tile_r12,timed_endpoints,19372
+mlsd_tile_r12,wire_length_um,142979
 mlsd_top,bench_steady_end_ns,4236
 mlsd_top,bench_steady_start_ns,3212
 mlsd_top,bench_symbols_per_cycle,6
@@ -43,3 +55,19 @@ mlsd_top_eco,setup_slack_ns,0.036343
 mlsd_top_eco,synth_cells,15270
 mlsd_top_eco,timed_endpoints,24060
 mlsd_top_eco,wire_length_um,265241
+mlsd_top_r12,bench_steady_end_ns,4236
+mlsd_top_r12,bench_steady_start_ns,3212
+mlsd_top_r12,bench_symbols_per_cycle,6
+mlsd_top_r12,cell_area_um2,3222.08
+mlsd_top_r12,core_area_um2,90132
+mlsd_top_r12,die_area_um2,90132
+mlsd_top_r12,excepted_endpoints,176
+mlsd_top_r12,exceptions,8
+mlsd_top_r12,hold_slack_ns,0.005208
+mlsd_top_r12,max_delays_ns,1
+mlsd_top_r12,period_ns,1
+mlsd_top_r12,power_mw,208.875
+mlsd_top_r12,setup_slack_ns,0.017751
+mlsd_top_r12,synth_cells,15270
+mlsd_top_r12,timed_endpoints,24060
+mlsd_top_r12,wire_length_um,265382
