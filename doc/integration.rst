@@ -161,14 +161,14 @@ zero external delay, give the following worst arcs. They are written with
 ``scan_en`` free, so that they hold the arcs of both modes, and ``scan_en``
 is the worst input because it fans out to every scan flop.
 
-===========================================  =========  =========  =========
-Arc of ``mlsd_top``                          SS         TT         FF
-===========================================  =========  =========  =========
-worst input setup (``scan_en``), period left 232.9 ps   432.4 ps   537.9 ps
-worst input hold (``scan_in[19]``)           29.9 ps    24.0 ps    18.7 ps
-slowest output (``scan_out[9]``)             694.5 ps   509.3 ps   400.2 ps
-fastest output (``scan_out[19]``)            193.4 ps   128.4 ps   91.3 ps
-===========================================  =========  =========  =========
+=============================================  =========  =========  =========
+Arc of ``mlsd_top``                            SS         TT         FF
+=============================================  =========  =========  =========
+worst input setup (``scan_en``), period left   232.9 ps   432.4 ps   537.9 ps
+worst input hold (``scan_in[19]``)             29.9 ps    24.0 ps    18.7 ps
+slowest output (``scan_out[9]``)               694.5 ps   509.3 ps   400.2 ps
+fastest output (``scan_out[19]``)              193.4 ps   128.4 ps   91.3 ps
+=============================================  =========  =========  =========
 
 Modes
 =====
@@ -180,7 +180,16 @@ numbered as in the specification's Top ports section. Chain 19 shifts on
 ``ring_clk`` and the others on ``clk``.
 
 To enter ``shift``, the chip stops the sample and tap traffic, sets ``clk`` to
-100 MHz, raises ``scan_en`` and then shifts. The functional state is lost, so
+100 MHz, raises ``scan_en`` and then shifts. ``scan_en`` may change only while
+both clocks run at 100 MHz with their rising edges together, and only from
+3 ns to 7 ns after a rising edge at the pins. The ``SE`` pins are then timed in
+neither mode, and from release 1.2 the tile spends no hold cells on them. On
+release 1.2's flat layout ``scan_en`` reaches the 42,270 ``SE`` pins 65.6 to
+1,024.2 ps after its pin at SS (41.1 to 616.6 ps at FF), and the registers'
+clock edges arrive 86.1 to 515.6 ps after theirs (46.1 to 296.5 ps at FF). A
+change inside the window therefore lands at least 2,550 ps after the latest
+clock edge and settles at least 2,062 ps before the next
+(``make top-r12-check-scan-enable-SS``, ``-FF``). The functional state is lost, so
 on the way back ``scan_en`` is lowered, ``clk`` returns to 1.0 GHz, and both
 resets are applied before traffic starts.
 
@@ -203,13 +212,42 @@ default, so the host sends the shift again, during or after that reset. A ring
 reset alone leaves the traffic and the core's image as they are. A non-zero
 drop count is a fault, and the host then applies a core reset.
 
+Spare cells
+===========
+
+Each level carries groups of spare cells for a change in metal alone, of the
+mix given in the specification's Spare cells section. A group's cells are
+named ``spare_gNN_ROLE``, such as ``spare_g03_xnor2`` or ``spare_g03_flop``, and
+all its inputs sit on the net ``spare_gNN_lo`` of its tie cell
+``spare_gNN_tie``. ``spare_groups`` in ``flow/common/spares.tcl`` finds them by
+name.
+
+==============  ======  =====  ============================================
+Level           Groups  Cells  Places
+==============  ======  =====  ============================================
+``mlsd_tile``   20      260    a 4 by 5 grid over the core, every cell
+                               within 11.42 um of a group
+``mlsd_top``    18      234    west of tile 0, near the logic of each cell
+                               of a 6 by 3 grid over that region
+==============  ======  =====  ============================================
+
+A change uses a spare cell in three steps on the routed database: the cell's
+inputs are taken off the tie net and joined to the nets of the change, its
+output drives the new load, and the nets whose pins changed lose their wires
+and are routed again incrementally. The base layers stay as they are, so only
+the metal and via masks change. A spare flop has its clock pin on the tie net
+as well, and is joined to the nearest leaf net of the clock tree when used.
+Each tile's own groups can only serve that tile, since the eight tiles are one
+layout, so a change inside the tiles is the same in all eight.
+
 Views
 =====
 
 ``make handoff`` writes the views of each level from its final database into
 ``build/handoff/LEVEL``, and ``make handoff-readback`` reads them back. Release
 1.1's top has its views in ``build/handoff/mlsd_top_eco``, written the same way
-from the ECO's final database.
+from the ECO's final database, and release 1.2's levels in
+``build/handoff/mlsd_tile_r12`` and ``build/handoff/mlsd_top_r12``.
 
 =============  ==================================================================
 View           Content
@@ -260,22 +298,39 @@ release byte for byte. The change is made as an ECO:
 Release 1.1 is the first such change, Gray-coded symbols on ``dec_data``
 (*bardiglio-mlsd detector specification*, section Changes after release).
 
-=========================  ====================================================
-Item                       Release 1.1
-=========================  ====================================================
-Patch                      ``eco/gray_symbols.patch``
-Make rules                 ``eco/gray_symbols.mk``
-Layout script              ``eco/gray_symbols.tcl``
-Sign-off configuration     ``signoff/mlsd_top_eco.toml``
-Build folder               ``build/mlsd_top_eco`` (``src``, ``synth``,
-                           ``final``, ``views``)
-=========================  ====================================================
+=========================  =============================  ==============================
+Item                       Release 1.1                    Release 1.2
+=========================  =============================  ==============================
+Patch                      ``eco/gray_symbols.patch``     none, release 1.1's sources
+Make rules                 ``eco/gray_symbols.mk``        ``eco/spare_cells.mk``,
+                                                          ``flow/tile_r12/tile_r12.mk``
+Layout script              ``eco/gray_symbols.tcl``       ``eco/spare_cells.tcl``,
+                                                          ``flow/tile_r12``
+Sign-off configuration     ``signoff/mlsd_top_eco.toml``  ``signoff/mlsd_tile_r12.toml``,
+                                                          ``signoff/mlsd_top_r12.toml``
+Build folder               ``build/mlsd_top_eco``         ``build/mlsd_tile_r12``,
+                                                          ``build/mlsd_top_r12``
+=========================  =============================  ==============================
 
-``make`` builds both releases. ``make top-final`` gives release 1.0's top in
-``build/mlsd_top`` and ``make eco-final`` the 1.1 top in ``build/mlsd_top_eco``
-from it. The tile is the same in both. ``make signoff`` runs the sign-off
-command on the tile, on the 1.0 top and on the 1.1 top, and the project's
-checks on both tops' layouts.
+``make`` builds all three releases. ``make tile-final`` and ``make top-final``
+give release 1.0's tile and top in ``build/mlsd_tile`` and ``build/mlsd_top``.
+``make eco-final`` gives the 1.1 top in ``build/mlsd_top_eco`` from release
+1.0's top. ``make tile-r12-final`` gives the 1.2 tile in
+``build/mlsd_tile_r12`` from release 1.0's tile placement, and
+``make top-r12-final`` the 1.2 top in ``build/mlsd_top_r12`` from the 1.1 top,
+on the 1.2 tile. ``make signoff`` runs the sign-off command on all five
+configurations in that order, and the project's checks on the 1.1 and 1.2
+tops and on the 1.2 tile.
+
+Release 1.2's tile is a drop-in for release 1.0's. Its LEF equals release
+1.0's in every pin, obstruction and layer (``make check-lef-r12``), its ports,
+pins, pin order and outline are frozen against release 1.0's final DEF, and
+its mean clock arrival is 197.0, 142.1 and 112.1 ps at SS, TT and FF, within
+1 ps of release 1.0's, so the top's tree needs no change. Its Liberty views
+differ from release 1.0's at the pins whose paths changed. The hop inputs now
+carry delay cells, whose setup at SS is up to 30 ps longer, and ``scan_en``,
+whose ``SE`` pins are no longer repaired for hold, has a positive hold
+requirement at the pin, which neither mode times.
 
 The script of release 1.1 finds the registers by their RTL names. For each
 symbol it follows the low row bit from its register through inverters and

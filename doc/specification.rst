@@ -504,9 +504,14 @@ Clock         func      shift      Use
 
 In the ``func`` mode ``scan_en`` is low, both clocks run at speed, and
 ``ring_clk`` is asynchronous to ``clk``. In the ``shift`` mode ``scan_en`` is
-high and both clocks run at 100 MHz. The only paths between the two clocks are
-the image and status handshakes, which cross through two-flop synchronizers
-with held data.
+high and both clocks run at 100 MHz with their rising edges together. The only
+paths between the two clocks are the image and status handshakes, which cross
+through two-flop synchronizers with held data.
+
+``scan_en`` may change only while both clocks run at 100 MHz, and only from
+3 ns to 7 ns after a rising edge at the pins. The ``SE`` pins of the scan flops
+and clock gates are therefore timed in neither mode and carry no hold cells.
+*bardiglio-mlsd integration notes*, section Modes, gives the margins.
 
 Setup is met at the slow corner (SS, 0.63 V, 100 C), and hold at the slow and
 fast corners. Both clocks have 30 ps of setup and 8 ps of hold uncertainty, and
@@ -650,6 +655,44 @@ Clock gates are the kit's ICG cells behind the wrapper ``mlsd_clock_gate``, with
 SE on ``scan_en``, so that gated registers shift. Their enables also take the
 synchronized reset (Resets). The RTL declares the scan ports and ties
 ``scan_out`` low, and the chains are stitched in the layout.
+
+Spare cells
+===========
+
+Both levels carry spare cells for changes in metal alone. They are placed in
+groups of one mix, chosen for the small fixes that this logic tends to need:
+a gate of each common kind, buffers to split a load, and a flop to retime a
+signal.
+
+========  ======  ===========================================
+Cell      Count   Use
+========  ======  ===========================================
+NAND2x1   2       logic
+NOR2x1    2       logic
+INVx2     2       polarity, small loads
+XNOR2x1   1       symbol codes, parity
+AOI22x1   1       two-way select
+OAI22x1   1       two-way select
+BUFx2     2       load split, hold delay
+DFFHQNx1  1       retiming, no reset and no scan
+TIELOx1   1       holds every input of the group low
+========  ======  ===========================================
+
+Every cell is of the R flavour and named ``spare_gNN_ROLE`` (``spare_g07_nor2_1``,
+for instance), and the group's tie net ``spare_gNN_lo``. Outputs are open, and
+the flop's clock is tied low with its other inputs, so the flop joins no clock
+tree. The cells are fixed and marked ``dont_touch``, so scan, sizing, buffering
+and hold repair leave them alone.
+
+==============  ======  =====  ======================================
+Level           Groups  Cells  Placement
+==============  ======  =====  ======================================
+``mlsd_tile``   20      260    4 by 5 grid over the core, every cell
+                               within 20 um of a group
+``mlsd_top``    18      234    at the logic of each cell of a 6 by 3
+                               grid over the standard-cell region,
+                               in its fill
+==============  ======  =====  ======================================
 
 Sizes and margins
 =================
@@ -849,6 +892,7 @@ Release  Change
 =======  =================================================
 1.0      first release
 1.1      Gray-coded symbols on ``dec_data``
+1.2      tile hold repair in the sign-off modes, spare cells
 =======  =================================================
 
 Gray-coded decisions
@@ -866,3 +910,16 @@ bit ``2i``, and bit ``2i+1`` is unchanged. ``eco/gray_symbols.patch`` holds the
 change of ``rtl/mlsd_top_reorder.sv`` together with the same mapping in the
 testbench's golden package and in the reference model, whose cases are
 generated again from it.
+
+Tile hold repair and spare cells
+--------------------------------
+
+Release 1.2 changes no RTL. The tile is laid out again from release 1.0's
+netlist and legal placement, with hold repaired in the ``func`` and ``shift``
+modes alone (Clocks and modes), its two scan chains stitched again after the
+clock tree so that neighbours in a chain share a leaf buffer, and a hold margin
+of 6 ps derived from release 1.0's layout. It keeps the outline, pins, LEF and
+chains of release 1.0's tile, and its mean clock arrival stays within 5 ps of
+release 1.0's, to which the top's clock tree is balanced. Both levels gain
+spare cells (Spare cells). The top of release 1.2 is release 1.1's routed top
+with its spare cells, on the tile of release 1.2.

@@ -477,3 +477,36 @@ commit df729ef with an empty ``HOME``, on an otherwise idle machine,
 top's bench 338 s. A run on commit a089cb0 that shared the machine with a whole
 ``make signoff`` took 645 s.
 
+
+Release 1.2
+===========
+
+Release 1.2 changes no RTL and no testbench. The testbench files
+(``tb/mlsd_golden_pkg.sv``, ``tb/mlsd_tb.sv`` and ``tb/mlsd_tile_tb.sv``) are
+locked, and the sign-off's lock check compares them at every configuration.
+The 1.2 tile is signed off with the tile bench of release 1.0, and the 1.2 top
+with the patched copy of release 1.1, so the runs, coverage and mutant draws
+are those of the earlier releases. On the 1.2 tile the five runs pass,
+coverage is 100% of lines and branches, and the mutant check catches 29 of 30
+and 20 of 20. On the 1.2 top the twelve runs pass, coverage is 100%, the
+mutant check catches 27 of 30 and 19 of 20 with the same survivors, and 5 of 5
+planted faults are caught: the three of the top's units, release 1.0's layout
+in place of the 1.2 top (equivalence), and a start cell moved by 0.162 um
+(frozen placement).
+
+The gate-level runs of Netlist simulation also run on the 1.2 netlists. The
+scan shift passes through both tile chains, which are stitched again after the
+clock tree and read from the tree stage's log, and through all 20 chains of
+the 1.2 top. In every scan run ``scan_en`` now starts low, rises 5 ns after a
+rising edge of ``clk`` at 100 MHz, and falls again the same way after the
+shift, and an assertion fails the run on a change outside 3 ns to 7 ns after
+the last rising edge. It was seen to fire on an edit that moved the rise to
+1 ns. The chain check also compares each chain's last flop with the stitch
+log, so a log of another layout fails (fault ``scan_tile_crossed_log``, one of
+the six that ``make netlist-sim-faults`` plants). The four-state reset runs
+pass on both 1.2 levels, whose spare flops have their clocks on tie cells and
+hold no state of the design.
+
+``make ci`` adds the 1.2 tile through its clock tree stage, with its early
+sign-off on the tree stage's DEF, and ``signoff run --only lock,design,bench``
+on both 1.2 configurations.

@@ -41,4 +41,10 @@ release_1_1.rst    mlsd_top   sign-off, 1.1   +36.3     0         +5.2       0  
 release_1_1.rst    mlsd_tile  release         +40.0     0         +14.0      0         0      7,061
 release_1_1.rst    mlsd_top   release, 1.0    +36.4     0         +5.2       0         0      90,132
 release_1_1.rst    mlsd_top   release, 1.1    +36.3     0         +5.2       0         0      90,132
+tile_r12.rst       mlsd_tile  clock tree      +25.5     0         +7.5       none      none   7,061
+tile_r12.rst       mlsd_tile  global route    +23.3     0         +12.7      0         none   7,061
+tile_r12.rst       mlsd_tile  detailed route  +26.6     0         +12.1      0         0      7,061
+tile_r12.rst       mlsd_tile  sign-off        +34.8     0         +12.0      0         0      7,061
+top_r12.rst        mlsd_top   ECO, 18 groups  +39.7     0         +6.3       none      0      90,132
+top_r12.rst        mlsd_top   ECO sign-off    +17.8     0         +5.2       0         0      90,132
 =================  =========  ==============  ========  ========  =========  ========  =====  ==========
