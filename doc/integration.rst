@@ -231,6 +231,26 @@ Level           Groups  Cells  Places
                                of a 6 by 3 grid over that region
 ==============  ======  =====  ============================================
 
+The tile's groups are numbered west to east and then south to north, from
+``spare_g00`` at the south-west. Their centres lie near x 10.6, 28.8, 47.3 and
+66.0 um and y 9.7, 28.3, 46.0, 64.4 and 82.6 um in the tile, and each group
+fits in a box of 4.4 by 5.1 um at most. The top's groups stand at these places
+of their tie cells, in the top's coordinates:
+
+==============  ============  ==============  ============
+Group           Tie (um)      Group           Tie (um)
+==============  ============  ==============  ============
+``spare_g00``   7.29, 16.2    ``spare_g09``   156.0, 52.9
+``spare_g01``   7.29, 1.08    ``spare_g10``   196.4, 50.8
+``spare_g02``   92.3, 42.1    ``spare_g11``   241.7, 48.6
+``spare_g03``   137.4, 42.1   ``spare_g12``   31.2, 75.1
+``spare_g04``   206.6, 11.1   ``spare_g13``   62.3, 79.1
+``spare_g05``   245.8, 17.3   ``spare_g14``   98.4, 85.6
+``spare_g06``   30.6, 52.7    ``spare_g15``   155.4, 80.7
+``spare_g07``   61.5, 53.5    ``spare_g16``   188.4, 74.3
+``spare_g08``   108.9, 48.1   ``spare_g17``   243.2, 80.5
+==============  ============  ==============  ============
+
 A change uses a spare cell in three steps on the routed database: the cell's
 inputs are taken off the tie net and joined to the nets of the change, its
 output drives the new load, and the nets whose pins changed lose their wires

@@ -20,21 +20,8 @@ placement blockages. The fill under the new cells (201 fill and decap cells)
 is taken out, and the fill stage fills the rows again with 231 cells named
 ``ECO_FILLER_*``. The 18 tie nets are then routed by an incremental global
 route and a detailed route, with 16 router violations after the first pass and
-0 after the third, in 1.2 s of detailed routing on 4 threads.
-
-==============  ============  ==============  ============
-Group           Tie (um)      Group           Tie (um)
-==============  ============  ==============  ============
-``spare_g00``   7.29, 16.2    ``spare_g09``   156.0, 52.9
-``spare_g01``   7.29, 1.08    ``spare_g10``   196.4, 50.8
-``spare_g02``   92.3, 42.1    ``spare_g11``   241.7, 48.6
-``spare_g03``   137.4, 42.1   ``spare_g12``   31.2, 75.1
-``spare_g04``   206.6, 11.1   ``spare_g13``   62.3, 79.1
-``spare_g05``   245.8, 17.3   ``spare_g14``   98.4, 85.6
-``spare_g06``   30.6, 52.7    ``spare_g15``   155.4, 80.7
-``spare_g07``   61.5, 53.5    ``spare_g16``   188.4, 74.3
-``spare_g08``   108.9, 48.1   ``spare_g17``   243.2, 80.5
-==============  ============  ==============  ============
+0 after the third, in 1.2 s of detailed routing on 4 threads. The groups'
+places are listed in *bardiglio-mlsd integration notes*, section Spare cells.
 
 Nothing was left to repair on the 1.2 tile. Before the stage, on the tile's
 new views, the stage's own timing read setup +39.7 ps, hold +6.3 ps in

@@ -23,16 +23,19 @@ now carry spare cells for changes in metal alone, the top's added in fill to
 release 1.1's routed top with no cell moved or removed. `make` still builds
 releases 1.0 and 1.1 byte for byte.
 
-The layouts of release 1.2 were built from commit a197d06, whose layout
-scripts release 1.2 keeps, and the sign-off command gave `SIGNOFF PASS
-mlsd_tile_r12: 28 passed` and `SIGNOFF PASS mlsd_top_r12: 32 passed` on them.
-The 25 project checks of release 1.2 passed on the same layouts (run records
-[runs/tile_r12.rst](runs/tile_r12.rst) and [runs/top_r12.rst](runs/top_r12.rst)).
-All figures below come from those runs, the top's from release 1.2's layout.
-Release 1.1 is commit a1f9e99 ([runs/release_1_1.rst](runs/release_1_1.rst))
-and release 1.0 commit 3a591db ([runs/release.rst](runs/release.rst)), and
-their configurations are signed off unchanged. Figures that involve the SRAMs
-rest on their typical-only views and are estimates (est.).
+Release 1.2 is commit 84c9a03. One `make signoff` from a clean checkout of
+it, with an empty build folder, ended with `SIGNOFF PASS` for all five
+configurations: `mlsd_tile: 28 passed` and `mlsd_top: 32 passed` (release
+1.0), `mlsd_top_eco: 33 passed` (release 1.1), `mlsd_tile_r12: 29 passed` and
+`mlsd_top_r12: 33 passed` (release 1.2), and all 52 project checks passed (run
+record *Release 1.2*, [runs/release_1_2.rst](runs/release_1_2.rst)). Every
+final DEF of that run is byte for byte the one of the development build that
+the run records [runs/tile_r12.rst](runs/tile_r12.rst) and
+[runs/top_r12.rst](runs/top_r12.rst) describe. All figures below come from that
+run, the top's from release 1.2's layout. Release 1.1 is commit a1f9e99
+([runs/release_1_1.rst](runs/release_1_1.rst)) and release 1.0 commit 3a591db
+([runs/release.rst](runs/release.rst)). Figures that involve the SRAMs rest on
+their typical-only views and are estimates (est.).
 
 | Target | Limit | Tile | Top |
 |---|---|---|---|
@@ -49,7 +52,7 @@ rest on their typical-only views and are estimates (est.).
 | Hold cells in the tile | at most 1,000 | 810 (3,758 in release 1.0) | |
 | Cell area, spare cells included | tile at most 4,250 um² | 4,153.0 um² (4,391.4 in release 1.0) | 3,222.1 um² |
 | Spare cells | about 1% of the cells, every tile cell within 20 um of a group | 20 groups, 260 cells; farthest cell 11.42 um | 18 groups, 234 cells |
-| Static IR drop per rail | 0.5% tile, 2.5% top | 0.32% | 1.40% (est.) |
+| Static IR drop per rail | 0.5% tile, 2.5% top | 0.31% | 1.40% (est.) |
 | Power on the workload at TT | tile at most 11.2 mW | 10.76 mW (11.34 in release 1.0) | 208.9 mW, tiles included (est.) |
 | Throughput | 6 symbols per cycle | | 6.0 |
 | Decisions against the model | bit for bit | 5 runs pass | 12 runs pass |
