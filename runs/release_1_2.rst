@@ -59,17 +59,40 @@ Times
 Step                     Start     Time      Note
 =======================  ========  ========  ================================
 tile, 1.0                18:31:08  1.2 min   synthesis to views, 8 threads
-tile sign-off, 1.0       18:32:21  5.3 min
+tile sign-off, 1.0       18:32:21  5.3 min  
 top layout, 1.0          18:37:37  1 min     4 threads
-top sign-off, 1.0        18:38:32  15.1 min
-checks of the 1.0 top    18:53:40  3.9 min
-ECO layout, 1.1          18:57:35  under 1 min
-top sign-off, 1.1        18:57:35  14.7 min
-checks of the 1.1 top    19:12:19  2.6 min
-tile layout, 1.2         19:14:50  under 1 min  tree to views, 8 threads
-tile sign-off, 1.2       19:15:38  6.7 min
+top sign-off, 1.0        18:38:32  15.1 min 
+checks of the 1.0 top    18:53:40  3.9 min  
+ECO layout, 1.1          18:57:35  < 1 min  
+top sign-off, 1.1        18:57:35  14.7 min 
+checks of the 1.1 top    19:12:19  2.6 min  
+tile layout, 1.2         19:14:50  < 1 min   tree to views, 8 threads
+tile sign-off, 1.2       19:15:38  6.7 min  
 top layout, 1.2          19:22:22  1.4 min   spare-cell stage to GDS
-top sign-off, 1.2        19:23:46  17.5 min
-checks of release 1.2    19:41:13  3.7 min
+top sign-off, 1.2        19:23:46  17.5 min 
+checks of release 1.2    19:41:13  3.7 min  
 ``make signoff``         18:31:08  73.8 min  in all
 =======================  ========  ========  ================================
+
+Release runs
+============
+
+Then ``signoff run signoff/NAME.toml --release`` ran on the same clone for
+each of the five configurations, each into its own output folder, from
+19:46:08. The first try started all five side by side, and the machine ran out
+of memory: the runs of ``mlsd_top``, ``mlsd_tile_r12`` and ``mlsd_top_eco``
+were killed without a verdict, and the router of ``mlsd_tile``'s routing check
+ended with signal 9, which that run reported as a failed check. Each was run
+again, at most three at a time. The first rerun of ``mlsd_top`` failed its
+levels check, because the tile's release report beside it was still the one
+of the killed run, and it passed once the tile's own rerun had passed::
+
+    SIGNOFF PASS mlsd_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mlsd_top: 32 passed; not applicable: frozen, antenna
+    SIGNOFF PASS mlsd_top_eco: 33 passed; not applicable: antenna
+    SIGNOFF PASS mlsd_tile_r12: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mlsd_top_r12: 33 passed; not applicable: antenna
+
+Each report has ``release`` true and nothing left unrun. With up to three runs
+side by side a tile took 8.5 to 13.2 minutes and a top 24.5 to 31.4 minutes,
+and the last run of ``mlsd_top``, alone, 15.4 minutes. It ended at 20:56.

@@ -31,8 +31,9 @@ configurations: `mlsd_tile: 28 passed` and `mlsd_top: 32 passed` (release
 record *Release 1.2*, [runs/release_1_2.rst](runs/release_1_2.rst)). Every
 final DEF of that run is byte for byte the one of the development build that
 the run records [runs/tile_r12.rst](runs/tile_r12.rst) and
-[runs/top_r12.rst](runs/top_r12.rst) describe. All figures below come from that
-run, the top's from release 1.2's layout. Release 1.1 is commit a1f9e99
+[runs/top_r12.rst](runs/top_r12.rst) describe. `signoff run --release` then passed for all
+five configurations on the same checkout. All figures below come from the
+`make signoff` run, the top's from release 1.2's layout. Release 1.1 is commit a1f9e99
 ([runs/release_1_1.rst](runs/release_1_1.rst)) and release 1.0 commit 3a591db
 ([runs/release.rst](runs/release.rst)). Figures that involve the SRAMs rest on
 their typical-only views and are estimates (est.).
