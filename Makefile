@@ -9,10 +9,14 @@ include flow/tile/tile.mk
 -include eco/gray_symbols_checks.mk
 -include eco/spare_cells.mk
 -include eco/spare_cells_checks.mk
+-include eco/valid_zero_rtl.mk
+-include eco/valid_zero.mk
+-include eco/valid_zero_checks.mk
 include flow/handoff.mk
 include scripts/ci.mk
 -include scripts/netlist_sim.mk
 include scripts/check_lef.mk
+-include scripts/mask_list.mk
 include scripts/signoff.mk
 
 .DEFAULT_GOAL := all
