@@ -69,9 +69,10 @@ in the ``func`` mode, whose port budget is 50 ps. The 1.2 tile asks 124.8 ps
 of setup at that pin against 110.2 ps before, because the chain's first flop
 changed when the chains were stitched again, and the path keeps +17.8 ps. The
 hop inputs' delay cells add up to 30 ps of setup at SS inside the tile, which
-the flat run shows as +26.6 ps between registers. Power falls by the tiles'
-4.58 mW each at 10.76 mW against 11.34 mW, since the sign-off counts each tile
-with its own run's power.
+the flat run shows as +26.6 ps between registers. The top's power falls by
+4.68 mW, from 213.55 to 208.87 mW, which is 0.58 mW for each of the eight tiles
+(10.76 mW against 11.34 mW), since the sign-off counts each tile with its own
+run's power.
 
 Not checked
 ===========

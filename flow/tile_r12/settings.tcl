@@ -11,8 +11,9 @@ set hold_buffer_limit 1000
 
 # hold margin after the tree and at global routing, above the constraints' 8 ps of
 # uncertainty: release 1.0's estimate after the tree lay at most 5.5 ps above sign-off's
-# extracted hold at the fast corner, on the 4,498 endpoints estimated under 30 ps
-# (runs/tile_r12.rst, Hold margin); what is left after routing, the routed ECO repairs
+# extracted hold at the fast corner, on the 4,498 endpoints estimated under 30 ps (run
+# record "Tile 1.2: hold repair and spares", section Fixes); what is left after routing,
+# the routed ECO repairs
 set hold_margin 6
 set release_10_hold_margin 15
 
