@@ -26,7 +26,9 @@ Port                              Transfer
 ``tap_valid``, ``tap_word``,      one tap word in each cycle with ``tap_valid``
 ``tap_data``                      high, handled as in Tap sets
 ``dec_valid``, ``dec_data``       one decision word in each cycle with
-                                  ``dec_valid`` high, as in Traceback and output
+                                  ``dec_valid`` high, as in Traceback and
+                                  output. From release 1.3 ``dec_data`` is 0
+                                  in each cycle with ``dec_valid`` low
 ================================  ==============================================
 
 The sample and tap ports are independent, and a sample word and a tap word in
@@ -104,7 +106,8 @@ Ports                                First transfer after the reset
 ``dec_*``                            ``dec_valid`` is low from the second
                                      rising ``clk`` edge after ``rst_n`` falls
                                      until the first block after the reset has
-                                     been traced back
+                                     been traced back, and from release 1.3
+                                     ``dec_data`` is 0 over the same cycles
 ``ring_in``, ``ring_en``,            the values present at the third rising
 ``ring_upd``                         ``ring_clk`` edge after ``ring_rst_n``
                                      rises

@@ -142,7 +142,9 @@ per word, the earliest in bits 1:0 and the latest in bits 15:14, one word in
 each cycle that ``dec_valid`` is high. From release 1.1 each symbol ``s`` is
 sent as its Gray code ``{s[1], s[1] ^ s[0]}``, so the levels -3, -1, +1 and +3
 read 00, 01, 11 and 10. Release 1.0 sends ``s`` itself. Block ``k`` gives exactly 24 words, and
-blocks leave strictly in order. Gaps between words carry no meaning.
+blocks leave strictly in order. From release 1.3 ``dec_data`` is 0 in every
+cycle that ``dec_valid`` is low, from the core reset on, between words, between
+blocks and after the last block. Earlier releases hold the last word there.
 
 Block schedule
 ==============
@@ -893,6 +895,7 @@ Release  Change
 1.0      first release
 1.1      Gray-coded symbols on ``dec_data``
 1.2      tile hold repair in the sign-off modes, spare cells
+1.3      ``dec_data`` at 0 while ``dec_valid`` is low
 =======  =================================================
 
 Gray-coded decisions
@@ -923,3 +926,21 @@ chains of release 1.0's tile, and its mean clock arrival stays within 5 ps of
 release 1.0's, to which the top's clock tree is balanced. Both levels gain
 spare cells (Spare cells). The top of release 1.2 is release 1.1's routed top
 with its spare cells, on the tile of release 1.2.
+
+Decision word between valid words
+---------------------------------
+
+Release 1.3 clears ``dec_data`` in the cycles that carry no word (Traceback
+and output). The words with ``dec_valid`` high, their Gray code and timing,
+the ring, the status and the tiles are those of release 1.2.
+
+The change lies in the reorder unit's output register alone, which loads the
+Gray-coded row while ``row_left`` is not zero and 0 otherwise. ``dec_valid``
+is the registered ``row_left != 0``, so the word is 0 exactly when
+``dec_valid`` is low. ``eco/valid_zero.patch`` is applied after
+``eco/gray_symbols.patch`` and holds this change of
+``rtl/mlsd_top_reorder.sv`` together with a testbench check of the rule in
+every cycle once the power-up reset has acted. The reference model, the golden
+package and the cases are unchanged, because no valid word changes. The top of
+release 1.3 is release 1.2's routed top changed in metal alone, on the tile of
+release 1.2.
