@@ -31,3 +31,6 @@ export PNR_HOOK
 # spending skew on setup
 CTS_ARGS := -max_skew 20
 export CTS_ARGS
+
+# opens and dead ends of a routed DEF, by the layout tool's own wiring check
+WIRING_CHECK  = $(PNR_TOOL) -exit -no_init -no_splash -threads $(THREADS) tools/check_wiring.tcl
