@@ -12,6 +12,7 @@ include flow/tile/tile.mk
 -include eco/valid_zero_rtl.mk
 -include eco/valid_zero.mk
 -include eco/valid_zero_checks.mk
+-include eco/valid_zero_drc.mk
 include flow/handoff.mk
 include scripts/ci.mk
 -include scripts/netlist_sim.mk

@@ -251,6 +251,23 @@ Group           Tie (um)      Group           Tie (um)
 ``spare_g08``   108.9, 48.1   ``spare_g17``   243.2, 80.5
 ==============  ============  ==============  ============
 
+Release 1.3 is the first change that draws on them. It takes the tie cell of
+``spare_g12`` alone, whose net now also holds the 16 ``A3`` pins of the output
+stage at 0, and leaves every gate and flop on its tie net:
+
+======================================  ============================  ==========================
+Groups                                  Used                          Remaining
+======================================  ============================  ==========================
+``spare_g12`` of the top                its tie cell, for 16 pins at  all 12 gates and the flop
+                                        0 (a tie cell drives any
+                                        number of such pins)
+``spare_g00`` to ``spare_g11`` and      nothing                       all 13 cells
+``spare_g13`` to ``spare_g17`` of the
+top
+``spare_g00`` to ``spare_g19`` of the   nothing                       all 13 cells
+tile
+======================================  ============================  ==========================
+
 A change uses a spare cell in three steps on the routed database: the cell's
 inputs are taken off the tie net and joined to the nets of the change, its
 output drives the new load, and the nets whose pins changed lose their wires
@@ -266,8 +283,13 @@ Views
 ``make handoff`` writes the views of each level from its final database into
 ``build/handoff/LEVEL``, and ``make handoff-readback`` reads them back. Release
 1.1's top has its views in ``build/handoff/mlsd_top_eco``, written the same way
-from the ECO's final database, and release 1.2's levels in
-``build/handoff/mlsd_tile_r12`` and ``build/handoff/mlsd_top_r12``.
+from the ECO's final database, release 1.2's levels in
+``build/handoff/mlsd_tile_r12`` and ``build/handoff/mlsd_top_r12``, and
+release 1.3's top in ``build/handoff/mlsd_top_r13``, whose tile is release
+1.2's. Release 1.3's folder also holds its mask list (``mask_list.txt``), the
+layers on which its GDS differs from release 1.2's, one per line with the
+number and area of the differing shapes. These are the masks that a metal
+change of release 1.2's chip makes again: M2, M3, M4, V2 and V3.
 
 =============  ==================================================================
 View           Content
@@ -318,29 +340,50 @@ release byte for byte. The change is made as an ECO:
 Release 1.1 is the first such change, Gray-coded symbols on ``dec_data``
 (*bardiglio-mlsd detector specification*, section Changes after release).
 
-=========================  =============================  ==============================
-Item                       Release 1.1                    Release 1.2
-=========================  =============================  ==============================
-Patch                      ``eco/gray_symbols.patch``     none, release 1.1's sources
-Make rules                 ``eco/gray_symbols.mk``        ``eco/spare_cells.mk``,
-                                                          ``flow/tile_r12/tile_r12.mk``
-Layout script              ``eco/gray_symbols.tcl``       ``eco/spare_cells.tcl``,
-                                                          ``flow/tile_r12``
-Sign-off configuration     ``signoff/mlsd_top_eco.toml``  ``signoff/mlsd_tile_r12.toml``,
+=========================  =============================  ==============================  ==============================
+Item                       Release 1.1                    Release 1.2                     Release 1.3
+=========================  =============================  ==============================  ==============================
+Patch                      ``eco/gray_symbols.patch``     none, release 1.1's sources     ``eco/valid_zero.patch``,
+                                                                                          after release 1.1's
+Make rules                 ``eco/gray_symbols.mk``        ``eco/spare_cells.mk``,         ``eco/valid_zero_rtl.mk``,
+                                                          ``flow/tile_r12/tile_r12.mk``   ``eco/valid_zero.mk``
+Layout script              ``eco/gray_symbols.tcl``       ``eco/spare_cells.tcl``,        ``eco/valid_zero_plan.tcl``,
+                                                          ``flow/tile_r12``               ``eco/def_eco.py``,
+                                                                                          ``eco/route_held.tcl``
+Sign-off configuration     ``signoff/mlsd_top_eco.toml``  ``signoff/mlsd_tile_r12.toml``, ``signoff/mlsd_top_r13.toml``
                                                           ``signoff/mlsd_top_r12.toml``
-Build folder               ``build/mlsd_top_eco``         ``build/mlsd_tile_r12``,
+Build folder               ``build/mlsd_top_eco``         ``build/mlsd_tile_r12``,        ``build/mlsd_top_r13``
                                                           ``build/mlsd_top_r12``
-=========================  =============================  ==============================
+=========================  =============================  ==============================  ==============================
 
-``make`` builds all three releases. ``make tile-final`` and ``make top-final``
+``make`` builds all four releases. ``make tile-final`` and ``make top-final``
 give release 1.0's tile and top in ``build/mlsd_tile`` and ``build/mlsd_top``.
 ``make eco-final`` gives the 1.1 top in ``build/mlsd_top_eco`` from release
 1.0's top. ``make tile-r12-final`` gives the 1.2 tile in
 ``build/mlsd_tile_r12`` from release 1.0's tile placement, and
 ``make top-r12-final`` the 1.2 top in ``build/mlsd_top_r12`` from the 1.1 top,
-on the 1.2 tile. ``make signoff`` runs the sign-off command on all five
-configurations in that order, and the project's checks on the 1.1 and 1.2
-tops and on the 1.2 tile.
+on the 1.2 tile. ``make top-r13-final`` gives the 1.3 top in
+``build/mlsd_top_r13`` from the 1.2 top, on the same tile. ``make signoff``
+runs the sign-off command on all six configurations in that order, at most
+one at a time, and the project's checks on the 1.1, 1.2 and 1.3 tops and on
+the 1.2 tile.
+
+Release 1.3's top is a drop-in for release 1.2's at the chip. Its LEF equals
+release 1.2's in every pin, obstruction and layer (``make check-lef-r13``),
+its cells, places and base layers are release 1.2's, and only the masks M2,
+M3, M4, V2 and V3 change (``make mask-list-r13``). Its Liberty views are
+written again from its own database, and were not compared arc by arc with
+release 1.2's. The change is a metal change of a built chip, so a design that takes release
+1.3 needs no new base masks.
+
+The script of release 1.3 finds the output registers by their RTL names, the
+gate on each register's ``D`` pin and the one input of that gate that carries
+the register's own output, and moves that input to the tie net of the nearest
+spare group. The router moves the neighbours of every net that it routes, so
+the new wiring is routed in a scratch database in which every other net near
+the change is special and therefore held, and is then spliced into release
+1.2's DEF. The pins' old via sites are kept by blockages with holes at those
+sites, so that V1 and M1 stay as they were.
 
 Release 1.2's tile is a drop-in for release 1.0's. Its LEF equals release
 1.0's in every pin, obstruction and layer (``make check-lef-r12``), its ports,

@@ -81,3 +81,36 @@ $(TOP13_FINAL).gds: $(TOP13_DIR)/final.odb $(R12_GDS) $(MEMORY_BOXES)
 runs/top_r13_route.png: $(TOP13_DIR)/final.odb $(FLOW_COMMON)/picture.tcl
 	@EXTRA_LEFS="$(MEMORY_LEFS) $(R12_TILE_LEF)" $(call picture,$(TOP13_FINAL).def,$(TOP13_DIR)/route.png)
 	@cp $(TOP13_DIR)/route.png $@
+
+# opens and dead ends of the final wiring; the cut DEF, whose tie net is still open, must fail
+.PHONY: top-r13-check-wiring top-r13-check-wiring-case
+top-r13-check-wiring top-r13-check-wiring-case: THREADS = 4
+top-r13-check-wiring top-r13-check-wiring-case: export EXTRA_LEFS = $(MEMORY_LEFS) $(R12_TILE_LEF)
+
+top-r13-check-wiring:
+	@mkdir -p $(TOP13_DIR)/checks
+	@WIRING_DEF=$(TOP13_FINAL).def $(WIRING_CHECK) > $(TOP13_DIR)/checks/wiring.log 2>&1; status=$$?; \
+	  grep -E '^(pass|FAIL) ' $(TOP13_DIR)/checks/wiring.log || tail -5 $(TOP13_DIR)/checks/wiring.log; exit $$status
+
+top-r13-check-wiring-case:
+	@mkdir -p $(TOP13_DIR)/checks
+	@WIRING_DEF=$(TOP13_ECO)/cut.def $(WIRING_CHECK) > $(TOP13_DIR)/checks/wiring_case.log 2>&1; status=$$?; \
+	  grep -E '^(pass|FAIL) ' $(TOP13_DIR)/checks/wiring_case.log || tail -5 $(TOP13_DIR)/checks/wiring_case.log; \
+	  if [ $$status -eq 1 ] && grep -q '^FAIL  wiring' $(TOP13_DIR)/checks/wiring_case.log; then \
+	    echo "top-r13-check-wiring-case: the open tie net was found"; \
+	  else echo "top-r13-check-wiring-case: the open tie net was missed"; exit 1; fi
+
+# worst setup paths between registers and into the output registers at SS in func, flat
+# through the tiles, on release 1.2's and 1.3's tops
+TOP13_PATH_RUNS := top-r13-paths-r12 top-r13-paths-r13
+.PHONY: $(TOP13_PATH_RUNS)
+$(TOP13_PATH_RUNS): THREADS = 4
+$(TOP13_PATH_RUNS): TILE_FINAL = $(R12)/views/mlsd_tile.v
+$(TOP13_PATH_RUNS): TILE_SPEF = $(R12)/views/mlsd_tile_%C.spef
+
+top-r13-paths-r12 top-r13-paths-r13: top-r13-paths-%:
+	@mkdir -p $(TOP13_DIR)/checks
+	@$(call flat_env,$(BUILD)/mlsd_top_$*/final/$(TOP).v,$(BUILD)/mlsd_top_$*/final/$(TOP).spef) CHECK_MODE=func \
+	  CHECK_CORNER=SS CHECK_REPORT=$(TOP13_DIR)/checks/paths_$*.rpt PATH_TO='u_reorder.dec_data*' \
+	  $(STA) scripts/report_paths.tcl > $(TOP13_DIR)/checks/paths_$*.log 2>&1; status=$$?; \
+	  grep -E '^(setup|FAIL) ' $(TOP13_DIR)/checks/paths_$*.log || tail -5 $(TOP13_DIR)/checks/paths_$*.log; exit $$status

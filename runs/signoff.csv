@@ -71,3 +71,19 @@ mlsd_top_r12,setup_slack_ns,0.017751
 mlsd_top_r12,synth_cells,15270
 mlsd_top_r12,timed_endpoints,24060
 mlsd_top_r12,wire_length_um,265382
+mlsd_top_r13,bench_steady_end_ns,4236
+mlsd_top_r13,bench_steady_start_ns,3212
+mlsd_top_r13,bench_symbols_per_cycle,6
+mlsd_top_r13,cell_area_um2,3222.08
+mlsd_top_r13,core_area_um2,90132
+mlsd_top_r13,die_area_um2,90132
+mlsd_top_r13,excepted_endpoints,176
+mlsd_top_r13,exceptions,8
+mlsd_top_r13,hold_slack_ns,0.0052
+mlsd_top_r13,max_delays_ns,1
+mlsd_top_r13,period_ns,1
+mlsd_top_r13,power_mw,208.875
+mlsd_top_r13,setup_slack_ns,0.017751
+mlsd_top_r13,synth_cells,15249
+mlsd_top_r13,timed_endpoints,24060
+mlsd_top_r13,wire_length_um,265403

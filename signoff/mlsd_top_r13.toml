@@ -138,12 +138,12 @@ name = "m6_wire_moved"
 build = "python3 eco/def_eco.py shift-wire build/mlsd_top_r13/final/mlsd_top.def M6 54"
 fails = "frozen"
 
-# metal and via masks alone: M2 to M4 and the vias V1 to V3 may change, every other layer
-# and every cell stays as release 1.2 drew it
+# metal and via masks alone: M2 to M4 and the vias V2 and V3 change, and every other layer
+# and every cell stays as release 1.2 drew it; the moved pins keep their V1 sites
 [frozen]
 start = "build/mlsd_top_r12/final/mlsd_top.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
-layers = ["M1", "M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8", "V9"]
+layers = ["M1", "M5", "M6", "M7", "M8", "M9", "V1", "V4", "V5", "V6", "V7", "V8", "V9"]
 
 # 16 pins of the output stage move to a tie net, so 16 output nets and one tie net are
 # named, and at most 32 more may be touched
