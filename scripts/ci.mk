@@ -6,7 +6,7 @@ SIGNOFF_RUNS := $(BUILD)/signoff_runs
 .PHONY: model-test bench-tile bench-top early-tile early-top
 CI_TARGETS := model-test bench-tile bench-top eco-bench tile-place tile-check tile-equiv check-floorplan-tile tile-views \
   early-tile top-place check-floorplan-top check-floorplan-case early-top tile-r12-cts early-tile-r12 bench-tile-r12 \
-  bench-top-r12
+  bench-top-r12 bench-top-r13
 
 # reference model and the generated cases
 model-test:
@@ -37,3 +37,7 @@ bench-tile-r12:
 
 bench-top-r12: eco-sources
 	signoff run signoff/mlsd_top_r12.toml --only lock,design,bench --out $(SIGNOFF_RUNS)/ci_top_r12_bench
+
+# release 1.3: the bench of the top's configuration, on the patched copy
+.PHONY: bench-top-r13
+bench-top-r13: r13-bench

@@ -6,6 +6,7 @@ NETLIST_SIM_ENV    = SIM="$(SIM) $(NETLIST_SIM_FLAGS)" BUILD=$(BUILD)
 
 .PHONY: netlist-sim scan-sim-tile scan-sim-top xsim-tile xsim-top netlist-sim-faults
 .PHONY: scan-sim-tile-r12 scan-sim-top-r12 xsim-tile-r12 xsim-top-r12
+.PHONY: scan-sim-top-r13 xsim-top-r13
 
 netlist-sim: scan-sim-tile scan-sim-top xsim-tile xsim-top
 
@@ -44,3 +45,12 @@ xsim-tile-r12:
 
 xsim-top-r12:
 	@$(NETLIST_SIM_ENV) $(NETLIST_SIM_R12_TOP) scripts/netlist_sim/run.sh reset top $(NETLIST_SIM_DIR)/reset_top_r12
+
+# release 1.3 changes release 1.2's top in metal alone, so its chains are release 1.2's
+NETLIST_SIM_R13_TOP = $(NETLIST_SIM_R12_TILE) TOP_NETLIST=$(TOP13_FINAL).v
+
+scan-sim-top-r13:
+	@$(NETLIST_SIM_ENV) $(NETLIST_SIM_R13_TOP) scripts/netlist_sim/run.sh scan top $(NETLIST_SIM_DIR)/scan_top_r13
+
+xsim-top-r13:
+	@$(NETLIST_SIM_ENV) $(NETLIST_SIM_R13_TOP) scripts/netlist_sim/run.sh reset top $(NETLIST_SIM_DIR)/reset_top_r13

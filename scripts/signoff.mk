@@ -3,9 +3,9 @@
 # before, so that the earlier checks still run when a later layout fails
 
 .PHONY: signoff signoff-tile signoff-top signoff-eco own-checks eco-own-checks handoff-readback-levels
-.PHONY: signoff-tile-r12 signoff-top-r12 r12-own-checks
+.PHONY: signoff-tile-r12 signoff-top-r12 r12-own-checks signoff-top-r13 r13-own-checks
 
-signoff: own-checks eco-own-checks r12-own-checks
+signoff: own-checks eco-own-checks r12-own-checks r13-own-checks
 
 signoff-tile: tile-final tile-views
 	signoff run signoff/mlsd_tile.toml
@@ -39,3 +39,13 @@ r12-own-checks: signoff-top-r12
 	scripts/run_checks.sh tile-r12-check tile-r12-check-case tile-r12-hold-gap check-lef-r12 check-lef-case \
 	  $(TOP12_CHECK_PARTS) top-r12-equiv scan-sim-tile-r12 xsim-tile-r12 scan-sim-top-r12 xsim-top-r12 \
 	  r12-handoff-readback
+
+# release 1.3: the top alone, on release 1.2's tile, after release 1.2's checks
+signoff-top-r13: signoff-top-r12 r12-own-checks top-r13-final r13-synth
+	signoff run signoff/mlsd_top_r13.toml
+
+r13-own-checks: signoff-top-r13
+	scripts/run_checks.sh top-r13-checks top-r13-check-wiring top-r13-check-wiring-case top-r13-check-eco-drc \
+	  top-r13-check-eco-drc-case top-r13-paths-r12 top-r13-paths-r13 top-r13-equiv top-r13-equiv-case \
+	  scan-sim-top-r13 xsim-top-r13 check-lef-r13 mask-list-r13 mask-list-case r13-bench-case-rtl \
+	  r13-bench-case-netlist r13-handoff-readback
