@@ -4,7 +4,10 @@
 # Liberty files and THREADS the threads. With REF_COMMIT set, the reference is the RTL
 # of that commit (the freeze): the sources listed are read as they stood there, and
 # BOXES names modules that stay black boxes, whose sources (BOX_SOURCES) must be
-# unchanged since that commit. CLOCKS lists the clocks (clk by default).
+# unchanged since that commit. CLOCKS lists the clocks (clk by default). With REF_NETLIST
+# set, the reference is that netlist, the synthesis of the RTL, and the RTL gives only the
+# black boxes, so that a layout is proved against its synthesis, which a run of its own
+# proves against the RTL.
 set -eo pipefail
 top=$1
 netlist=$2
@@ -49,8 +52,9 @@ done
     --findings "$work/ref/findings.txt" -o "$work/ref/$top.v" "$@") > "$work/ref.log" 2>&1 \
     || { tail -20 "$work/ref.log"; exit 1; }
 
-# the netlist keeps scan_out as an inner wire
-python3 - "$netlist" "$work/net/$top.v" <<'EOF'
+# a netlist keeps scan_out as an inner wire
+scan_out_wire() {
+    python3 - "$1" "$2" <<'EOF'
 import re, sys
 text = open(sys.argv[1]).read()
 head, body = text.split(");", 1)
@@ -61,6 +65,16 @@ if count != 1:
     sys.exit("equiv: no scan_out port in " + sys.argv[1])
 open(sys.argv[2], "w").write(head + ");" + body)
 EOF
+}
+scan_out_wire "$netlist" "$work/net/$top.v"
+
+# the synthesis hints relate the RTL to its synthesis, so a netlist reference goes without
+hints="hints: ['stages']"
+if [ -n "${REF_NETLIST:-}" ]; then
+    echo "equiv: reference is the netlist $REF_NETLIST"
+    scan_out_wire "$REF_NETLIST" "$work/ref/$top.v"
+    hints=""
+fi
 
 libraries=""
 for library in $LIB_FILES; do
@@ -80,7 +94,7 @@ coarse_cells: true
 clock: [$(echo "${CLOCKS:-clk}" | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")]
 $([ -n "$CONTROL_RULE" ] && echo "control_rule: $CONTROL_RULE")
 constants: {scan_en: 0}
-hints: ['stages']
+$hints
 threads: ${THREADS:-1}
 budget_wall_s: 1800
 report_json: 'report.json'
