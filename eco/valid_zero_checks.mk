@@ -78,27 +78,35 @@ top13_tile_unchanged = for file in $(ECO_TILE_SOURCES); do \
     cmp -s $$file $(R13_SRC)/$$file || { echo "$(1): $(R13_SRC)/$$file differs from $$file"; exit 1; }; \
   done
 
+# the proof runs in two steps: the synthesis against the patched RTL, then the layout
+# against that synthesis. The layout straight against the RTL gave no answer in 6 min
+# (INCONCLUSIVE, no relation between the registers found), where each step takes seconds.
 .PHONY: top-r13-equiv top-r13-equiv-case
 top-r13-equiv: $(TOP13_SYNTH)
 	@test -f $(TOP13_NETLIST) || { echo "top-r13-equiv: no netlist $(TOP13_NETLIST)"; exit 1; }
 	@$(call top13_tile_unchanged,top-r13-equiv)
 	@mkdir -p $(TOP13_CHECKS)
-	@echo "equivalence with the patched RTL: $(TOP13_NETLIST)"
-	@$(call top13_equiv,$(TOP13_NETLIST),$(TOP13_CHECKS)/equiv) > $(TOP13_CHECKS)/equiv.log 2>&1 \
-	  || (tail -5 $(TOP13_CHECKS)/equiv.log; exit 1)
+	@echo "equivalence of the synthesis with the patched RTL: $(TOP13_SYNTH)"
+	@$(call top13_equiv,$(TOP13_SYNTH),$(TOP13_CHECKS)/equiv_synth) > $(TOP13_CHECKS)/equiv_synth.log 2>&1 \
+	  || (tail -5 $(TOP13_CHECKS)/equiv_synth.log; exit 1)
+	@tail -1 $(TOP13_CHECKS)/equiv_synth.log | cut -c1-200
+	@echo "equivalence of the layout with the synthesis: $(TOP13_NETLIST)"
+	@REF_NETLIST=$(TOP13_SYNTH) $(call top13_equiv,$(TOP13_NETLIST),$(TOP13_CHECKS)/equiv) \
+	  > $(TOP13_CHECKS)/equiv.log 2>&1 || (tail -5 $(TOP13_CHECKS)/equiv.log; exit 1)
 	@tail -1 $(TOP13_CHECKS)/equiv.log | cut -c1-200
 
 # release 1.2's netlist, whose decision word keeps its last value while dec_valid is low,
-# must fail the same proof. An exit of 1 without the verdict is a failure to run, not
+# must fail the layout step. An exit of 1 without the verdict is a failure to run, not
 # the case.
 top-r13-equiv-case: $(TOP13_SYNTH)
 	@test -f $(TOP12_NETLIST) || { echo "top-r13-equiv-case: no netlist $(TOP12_NETLIST)"; exit 1; }
 	@$(call top13_tile_unchanged,top-r13-equiv-case)
 	@mkdir -p $(TOP13_CHECKS)
-	@$(call top13_equiv,$(TOP12_NETLIST),$(TOP13_CHECKS)/equiv_case) > $(TOP13_CHECKS)/equiv_case.log 2>&1; status=$$?; \
+	@REF_NETLIST=$(TOP13_SYNTH) $(call top13_equiv,$(TOP12_NETLIST),$(TOP13_CHECKS)/equiv_case) \
+	  > $(TOP13_CHECKS)/equiv_case.log 2>&1; status=$$?; \
 	  grep -m1 "Verdict" $(TOP13_CHECKS)/equiv_case.log | cut -c1-160; \
 	  if [ $$status -eq 1 ] && grep -q "Verdict: NOT-EQUIVALENT" $(TOP13_CHECKS)/equiv_case.log; then \
-	    echo "top-r13-equiv-case: release 1.2's netlist differs from the patched RTL"; \
+	    echo "top-r13-equiv-case: release 1.2's netlist differs from the patched RTL's synthesis"; \
 	  else tail -5 $(TOP13_CHECKS)/equiv_case.log; echo "top-r13-equiv-case: the proof gave no verdict of a difference (exit $$status)"; exit 1; fi
 
 # hand-off views, written as release 1.2's top's are, with the mask list beside them
