@@ -513,3 +513,45 @@ on both 1.2 configurations. On a clean clone of commit f925e65 with an empty
 ``HOME``, ``.ci/run`` took 929 s and ended with ``checks: 18 passed, 0
 failed``, while a whole ``make signoff`` shared the machine for most of it.
 The four targets of release 1.2 took 108 s of that, and the top's bench 392 s.
+
+Release 1.3
+===========
+
+Release 1.3 changes the reorder unit's output register, so that ``dec_data``
+is 0 in every cycle with ``dec_valid`` low. The locked testbench files are
+unchanged. ``eco/valid_zero.patch``, applied after release 1.1's patch to the
+copy in ``build/mlsd_top_r13/src``, changes the RTL and adds a check to the
+copy of ``tb/mlsd_tb.sv``: at every falling ``clk`` edge from core cycle 3 on,
+the run fails if ``dec_valid`` is low and ``dec_data`` is not 0. The check
+never pauses, so it covers the directed runs, every core reset and the
+sustained workload. The reference model, the golden package and the cases are
+unchanged, because no valid word changes.
+
+On the patched copy the twelve runs pass, coverage is 100% of lines and
+branches, and the mutant check catches 27 of 30 and 19 of 20, with the four
+survivors of the earlier releases. None of the drawn mutants lies in the
+changed logic. The check was seen to fail: the patched bench run on release
+1.2's RTL (``make r13-bench-case-rtl``) and on release 1.2's routed netlist
+with its tile (``make r13-bench-case-netlist``) ends with ``BENCH FAIL 964
+errors`` on the test ``taps_change``, the first at core cycle 2724. The
+sign-off's faults for 1.3 are the three of the top's units, release 1.2's
+layout in place of the 1.3 top (equivalence, 16 registers differ), a spare
+cell moved by one site (frozen placement), a spare NAND2 replaced by a NOR2
+(frozen base layers) and an M6 wire moved (frozen ``layer/M6``).
+
+On the 1.3 netlist the scan shift passes through all 20 chains and the
+four-state reset run passes (``make scan-sim-top-r13 xsim-top-r13``). The
+equivalence proof of the project (``make top-r13-equiv``) runs in two steps,
+the synthesis of the patched RTL against the RTL and the 1.3 netlist against
+that synthesis, and both end EQUIVALENT. The one-step proof of the netlist
+against the RTL gave no answer (INCONCLUSIVE after 6 min), so it is not used.
+Release 1.2's netlist must come out not equivalent against the same synthesis
+(``make top-r13-equiv-case``). ``make top-r13-check-wiring`` finds no open or
+dead end in the final wiring, and fails on the cut database, whose tie net is
+still open. ``make top-r13-check-eco-drc`` runs the platform's deck on the
+change's window of both the 1.3 and the 1.2 GDS and fails where a rule has more
+markers in 1.3, which a planted M2 spacing fault shows.
+
+``make ci`` adds ``signoff run --only lock,design,bench`` on the 1.3
+configuration.
+

@@ -5,10 +5,10 @@ Top 1.3: decision word at zero, metal only
 Release 1.3's top is release 1.2's final top database changed in metal alone,
 so that ``dec_data`` is 0 in every cycle with ``dec_valid`` low. The tile is
 release 1.2's and is not touched. The figures below come from ``signoff run
-signoff/mlsd_top_r13.toml`` on the layout of commit 0033a87 (``SIGNOFF FAIL``
-only at ``record``, which had no row yet, with the other 32 checks passed),
-from the recording run after it, and from the project's checks on the same
-layout. Every final DEF of the clean run is listed in the release record.
+signoff/mlsd_top_r13.toml`` on the layout built at commit de4af78 and
+unchanged since (final DEF sha256 ``bac63146d3ae...``), which failed only at
+``record`` for want of a row, from the recording run after it (``SIGNOFF PASS
+mlsd_top_r13: 32 passed``), and from the project's checks on the same layout.
 
 The change
 ==========

@@ -9,22 +9,37 @@ It is built on ASAP7 at 1.0 GHz as one top level (`mlsd_top`, with all 15
 SRAMs) and eight instances of one hardened tile (`mlsd_tile`), about 235,000
 placed cells in a strip of 919.62 x 98.01 um.
 
-![routed top level of release 1.2: the top region with its SRAM rows at the west end, the eight tiles east of it](runs/top_r12_route.png)
+![routed top level of release 1.3: the top region with its SRAM rows at the west end, the eight tiles east of it](runs/top_r13_route.png)
 
 ## Status
 
-This is release 1.2, and every level of every release is signed off. Release
-1.2 changes no RTL. The tile is laid out again from release 1.0's netlist and
-placement with hold repaired in the sign-off's own modes, its scan chains
-stitched again by leaf of the clock tree, and a hold margin derived from
-release 1.0's layout. It keeps release 1.0's outline, pins, LEF and clock
-arrival, and needs 810 hold cells where release 1.0 needed 3,758. Both levels
-now carry spare cells for changes in metal alone, the top's added in fill to
-release 1.1's routed top with no cell moved or removed. `make` still builds
-releases 1.0 and 1.1 byte for byte.
+This is release 1.3. From it, `dec_data` is 0 in every cycle in which
+`dec_valid` is low, so that a decoder input that samples in every cycle sees no
+stale word. The change is made as it would be on a built chip: release 1.2's
+routed top is changed in metal alone, and only the masks M2, M3, M4, V2 and V3
+differ from release 1.2's. The output stage's hold term moves to the tie cell
+of spare group 12, no cell is added, moved or resized, and the tile is release
+1.2's. `make` still builds releases 1.0, 1.1 and 1.2 byte for byte.
 
-Release 1.2 is commit 84c9a03. One `make signoff` from a clean checkout of
-it, with an empty build folder, ended with `SIGNOFF PASS` for all five
+Release 1.3's figures come from the sign-off of its development build, on the
+layout of commit 433ed94, which gave `SIGNOFF PASS mlsd_top_r13: 32 passed`
+with its figures recorded (run record *Top 1.3: decision word at zero, metal
+only*, [runs/top_r13.rst](runs/top_r13.rst)). The clean `make signoff` and the
+release runs of release 1.3 are not yet recorded here.
+
+| Release 1.3 target | Limit | Top 1.3 |
+|---|---|---|
+| Frozen against release 1.2's final DEF | ports, pins, pin order, outline, clock tree, placement and base layers kept; M1, V1 and M5 to M9 with V4 to V9 unchanged | kept, 0 changes on every item |
+| Cells added, removed, moved, resized | 0 | 0, 0, 0, 0 |
+| Nets rerouted | the 17 named plus at most 32 | 17 (16 output nets, 1 tie net) |
+| Masks that differ from release 1.2's (GDS XOR) | M2 to M4, V1 to V3 | M2, M3, M4, V2, V3 |
+| Setup at SS / hold at FF, `func` (sign-off) | met | +17.8 / +5.2 ps, as release 1.2 |
+| Worst functional path, register to register, flat SS / FF hold | met | +26.6 / +11.2 ps, as release 1.2 |
+| Power on the workload at TT, static drop | | 208.88 mW (208.87), 1.402% (est.) |
+| `dec_data` at 0 while `dec_valid` is low | every cycle | checked in every cycle of the 12 runs; the check fails on release 1.2's RTL and netlist |
+
+Release 1.2 is commit 84c9a03, and the rest of this section and the table
+below are release 1.2's. One `make signoff` from a clean checkout of it, with an empty build folder, ended with `SIGNOFF PASS` for all five
 configurations: `mlsd_tile: 28 passed` and `mlsd_top: 32 passed` (release
 1.0), `mlsd_top_eco: 33 passed` (release 1.1), `mlsd_tile_r12: 29 passed` and
 `mlsd_top_r12: 33 passed` (release 1.2), and all 52 project checks passed (run
@@ -73,11 +88,17 @@ Open and unchecked:
   tile's 80), and the windows of the ECOs' cells are not known to be in it. The
   memories' pin edges are checked in full by `make check-memory-edges`,
   `make eco-check-memory-edges` and `make top-r12-check-memory-edges`.
+  Release 1.3's change was checked with the platform's deck on a window of
+  its own, against the same window of release 1.2, with no more markers in any
+  rule (`make top-r13-check-eco-drc`).
 - Current density in the grid is not judged. The kit gives no limits.
 - The sign-off's equivalence of each netlist with its RTL holds `scan_en` at 0.
   In the tile, 536 of its 14,372 compare points rest on 20,000 random cycles
   and not on a proof.
 - The tile's hold margin is derived at FF alone.
+- Release 1.3's proof of its layout against the patched RTL runs in two steps
+  through the synthesis, since the one-step proof gave no answer. Its Liberty
+  views were not compared arc by arc with release 1.2's.
 - Surviving mutants (tile 1, top 4, the same in all releases) are explained
   in [doc/verification.rst](doc/verification.rst).
 
@@ -88,7 +109,8 @@ notes in [doc/integration.rst](doc/integration.rst), the design review in
 [doc/verification.rst](doc/verification.rst). Layout runs are recorded in
 [runs/](runs/README.rst), the ECO of release 1.1 in
 [runs/eco_gray.rst](runs/eco_gray.rst), and release 1.2's tile and top in
-[runs/tile_r12.rst](runs/tile_r12.rst) and [runs/top_r12.rst](runs/top_r12.rst).
+[runs/tile_r12.rst](runs/tile_r12.rst) and [runs/top_r12.rst](runs/top_r12.rst),
+and release 1.3's top in [runs/top_r13.rst](runs/top_r13.rst).
 
 ## Building and testing
 
@@ -100,13 +122,15 @@ to a cache folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that `.ci/run` calls: model tests, both benches with coverage and mutants, the benches of release 1.1's and 1.2's configurations, both levels through placement and release 1.2's tile through its clock tree, with their checks, equivalence and early sign-off; ends with `checks: N passed, N failed` |
+| `make ci` | the test command that `.ci/run` calls: model tests, both benches with coverage and mutants, the benches of release 1.1's, 1.2's and 1.3's configurations, both levels through placement and release 1.2's tile through its clock tree, with their checks, equivalence and early sign-off; ends with `checks: N passed, N failed` |
 | `make` | every level of every release to GDS, with the tiles' views |
-| `make signoff` | every level of every release from its sources to GDS, the sign-off command on each of the five configurations, then the project's own checks on the 1.1 and 1.2 tops and the 1.2 tile, and the hand-off views read back |
+| `make signoff` | every level of every release from its sources to GDS, the sign-off command on each of the six configurations, one at a time, then the project's own checks on the 1.1, 1.2 and 1.3 tops and the 1.2 tile, and the hand-off views read back |
 | `make eco-final` | release 1.1's top: the patched copy of the sources, its synthesis, and the ECO on release 1.0's final top database, in `build/mlsd_top_eco` |
 | `make tile-r12-final`, `make top-r12-final` | release 1.2's tile in `build/mlsd_tile_r12` and its top, with spare cells, in `build/mlsd_top_r12` |
-| `make eco-checks`, `make top-r12-checks` | the project's checks on release 1.1's and 1.2's top layouts |
-| `make handoff` | each level's GDS, LEF, Liberty, netlist, SPEF, SDC and database in `build/handoff/`, release 1.1's top in `mlsd_top_eco`, release 1.2's levels in `mlsd_tile_r12` and `mlsd_top_r12` |
+| `make top-r13-final` | release 1.3's top, changed in metal alone from release 1.2's, in `build/mlsd_top_r13` |
+| `make eco-checks`, `make top-r12-checks`, `make top-r13-checks` | the project's checks on release 1.1's, 1.2's and 1.3's top layouts |
+| `make mask-list-r13` | the layers on which release 1.3's top GDS differs from release 1.2's, against `runs/top_r13_masks.txt` |
+| `make handoff` | each level's GDS, LEF, Liberty, netlist, SPEF, SDC and database in `build/handoff/`, release 1.1's top in `mlsd_top_eco`, release 1.2's levels in `mlsd_tile_r12` and `mlsd_top_r12`, release 1.3's top and mask list in `mlsd_top_r13` |
 | `make tile-eco`, `make top-eco` | the ECO stage on each level's routed database |
 
 ## Repository
@@ -120,6 +144,6 @@ to a cache folder.
 | `flow/` | layout scripts by level and stage, release 1.2's tile in `flow/tile_r12` |
 | `scripts/` | the project's own checks, CI and sign-off make fragments |
 | `tools/` | all that is specific to the four tools |
-| `eco/` | release 1.1's patch, its make rules and its layout script, and release 1.2's spare-cell stage on the top |
+| `eco/` | release 1.1's and 1.3's patches, their make rules and layout scripts, and release 1.2's spare-cell stage on the top |
 | `signoff/` | limits, and the sign-off configuration of each level of each release |
 | `doc/`, `runs/` | documents, run records and pictures |
