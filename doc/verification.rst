@@ -553,5 +553,7 @@ change's window of both the 1.3 and the 1.2 GDS and fails where a rule has more
 markers in 1.3, which a planted M2 spacing fault shows.
 
 ``make ci`` adds ``signoff run --only lock,design,bench`` on the 1.3
-configuration.
+configuration. On a clean clone of commit 52f1185 with an empty ``HOME``,
+``.ci/run`` took 1,104 s and ended with ``checks: 19 passed, 0 failed``, while
+a whole ``make signoff`` shared the machine. The 1.3 bench took 48 s of that.
 

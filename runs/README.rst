@@ -57,4 +57,18 @@ release_1_2.rst    mlsd_top   release, 1.0    +36.4     0         +5.2       0  
 release_1_2.rst    mlsd_top   release, 1.1    +36.3     0         +5.2       0         0      90,132
 release_1_2.rst    mlsd_tile  release, 1.2    +34.8     0         +12.0      0         0      7,061
 release_1_2.rst    mlsd_top   release, 1.2    +17.8     0         +5.2       0         0      90,132
+top_r13.rst        mlsd_top   ECO, 16 pins    +36.3     0         +4.7       none      0      90,132
+top_r13.rst        mlsd_top   ECO sign-off    +17.8     0         +5.2       0         0      90,132
+release_1_3.rst    mlsd_tile  sign-off        +40.0     0         +14.0      0         0      7,061
+release_1_3.rst    mlsd_top   sign-off, 1.0   +36.4     0         +5.2       0         0      90,132
+release_1_3.rst    mlsd_top   sign-off, 1.1   +36.3     0         +5.2       0         0      90,132
+release_1_3.rst    mlsd_tile  sign-off, 1.2   +34.8     0         +12.0      0         0      7,061
+release_1_3.rst    mlsd_top   sign-off, 1.2   +17.8     0         +5.2       0         0      90,132
+release_1_3.rst    mlsd_top   sign-off, 1.3   +17.8     0         +5.2       0         0      90,132
+release_1_3.rst    mlsd_tile  release         +40.0     0         +14.0      0         0      7,061
+release_1_3.rst    mlsd_top   release, 1.0    +36.4     0         +5.2       0         0      90,132
+release_1_3.rst    mlsd_top   release, 1.1    +36.3     0         +5.2       0         0      90,132
+release_1_3.rst    mlsd_tile  release, 1.2    +34.8     0         +12.0      0         0      7,061
+release_1_3.rst    mlsd_top   release, 1.2    +17.8     0         +5.2       0         0      90,132
+release_1_3.rst    mlsd_top   release, 1.3    +17.8     0         +5.2       0         0      90,132
 =================  =========  ==============  ========  ========  =========  ========  =====  ==========

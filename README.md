@@ -21,11 +21,18 @@ differ from release 1.2's. The output stage's hold term moves to the tie cell
 of spare group 12, no cell is added, moved or resized, and the tile is release
 1.2's. `make` still builds releases 1.0, 1.1 and 1.2 byte for byte.
 
-Release 1.3's figures come from the sign-off of its development build, on the
-layout of commit 433ed94, which gave `SIGNOFF PASS mlsd_top_r13: 32 passed`
-with its figures recorded (run record *Top 1.3: decision word at zero, metal
-only*, [runs/top_r13.rst](runs/top_r13.rst)). The clean `make signoff` and the
-release runs of release 1.3 are not yet recorded here.
+Release 1.3 is commit 52f1185. One `make signoff` from a clean checkout of
+it, with an empty build folder, ended with `SIGNOFF PASS` for all six
+configurations: `mlsd_tile: 28 passed` and `mlsd_top: 32 passed` (release
+1.0), `mlsd_top_eco: 33 passed` (release 1.1), `mlsd_tile_r12: 29 passed` and
+`mlsd_top_r12: 33 passed` (release 1.2) and `mlsd_top_r13: 33 passed` (release
+1.3), and all 69 project checks passed (run record *Release 1.3*,
+[runs/release_1_3.rst](runs/release_1_3.rst)). Every final DEF of that run is
+byte for byte that of the development build that
+[runs/top_r13.rst](runs/top_r13.rst) describes, and `signoff run --release`
+then passed for all six configurations on the same checkout. The figures of
+release 1.3 below come from that run record and the run record *Top 1.3:
+decision word at zero, metal only*.
 
 | Release 1.3 target | Limit | Top 1.3 |
 |---|---|---|
