@@ -24,6 +24,8 @@ TOOL_VERSIONS = $(SYNTH_VERSION) $(PNR_VERSION) $(SIM_VERSION) $(EQUIV_VERSION)
 
 # flat timing and skew through the tiles, in the layout tool's own timer
 STA           = $(PNR_TOOL) -exit -no_init -no_splash -threads $(THREADS)
+TIMER_SETTINGS := tools/timer_settings.tcl
+export TIMER_SETTINGS
 
 export PNR_HOOK
 
