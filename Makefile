@@ -4,6 +4,7 @@ include tools/tools.mk
 include flow/common/common.mk
 include flow/tile/tile.mk
 -include flow/tile_r12/tile_r12.mk
+-include flow/tile_g11/tile_g11.mk
 -include flow/top/top.mk
 -include eco/gray_symbols.mk
 -include eco/gray_symbols_checks.mk
@@ -13,10 +14,13 @@ include flow/tile/tile.mk
 -include eco/valid_zero.mk
 -include eco/valid_zero_checks.mk
 -include eco/valid_zero_drc.mk
+-include flow/top_g11/top_g11.mk
+-include flow/top_g11/checks.mk
 include flow/handoff.mk
 include scripts/ci.mk
 -include scripts/netlist_sim.mk
 include scripts/check_lef.mk
+-include scripts/measure_g11.mk
 -include scripts/mask_list.mk
 include scripts/signoff.mk
 

@@ -590,6 +590,25 @@ def shift_wire(args):
     fail(f"no wire on {args.layer}")
 
 
+def move_pin(args):
+    lines = open(args.def_file).read().split("\n")
+    start = next(i for i, line in enumerate(lines) if line.startswith("PINS "))
+    head = re.compile(r"^\s*- " + re.escape(args.pin) + r" \+ NET ")
+    place = re.compile(r"^(\s*\+ (?:FIXED|PLACED) \( -?\d+ )(-?\d+)( \).*)$")
+    for number in range(start, len(lines)):
+        if lines[number].startswith("END PINS"):
+            break
+        if head.match(lines[number]):
+            for line in range(number + 1, min(number + 8, len(lines))):
+                match = place.match(lines[line])
+                if match:
+                    lines[line] = match.group(1) + str(int(match.group(2)) + args.dy) + match.group(3)
+                    open(args.def_file, "w").write("\n".join(lines))
+                    print(f"move-pin: line {line + 1}: {lines[line].strip()}")
+                    return
+    fail(f"pin {args.pin} not found")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -640,6 +659,12 @@ def main():
     command.add_argument("layer")
     command.add_argument("distance", type=int)
     command.set_defaults(run=shift_wire)
+
+    command = commands.add_parser("move-pin")
+    command.add_argument("def_file")
+    command.add_argument("pin")
+    command.add_argument("dy", type=int)
+    command.set_defaults(run=move_pin)
 
     args = parser.parse_args()
     args.run(args)
