@@ -26,7 +26,7 @@ mkdir -p "$out"
 
 # stable copies, since the layout may rewrite its build while this runs; TILE_NETLIST
 # and TOP_NETLIST stand in for the layout's netlists, to run a check on a bad copy or on
-# another release, and TILE_STITCH_LOG for the log that gives the tile's chains
+# another release, and TILE_STITCH_LOG and TOP_STITCH_LOG for the logs that give the chains
 designs=mlsd_tile
 if [ "$level" = top ]; then
     designs="mlsd_tile mlsd_top"
@@ -40,7 +40,7 @@ for design in $designs; do
     else
         path=${TOP_NETLIST:-$(layout_netlist mlsd_top)}
         top_source=$path
-        log=$build/mlsd_top/logs/stitch.log
+        log=${TOP_STITCH_LOG:-$build/mlsd_top/logs/stitch.log}
     fi
     if [ ! -f "$path" ]; then
         echo "netlist_sim: FAIL, no netlist of $design at $path"
