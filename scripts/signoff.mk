@@ -2,10 +2,16 @@
 # project's own checks and the hand-off views read back; each release comes after the one
 # before, so that the earlier checks still run when a later layout fails
 
-.PHONY: signoff signoff-tile signoff-top signoff-eco own-checks eco-own-checks handoff-readback-levels
+.PHONY: signoff signoff-releases signoff-tile signoff-top signoff-eco own-checks eco-own-checks handoff-readback-levels
 .PHONY: signoff-tile-r12 signoff-top-r12 r12-own-checks signoff-top-r13 r13-own-checks
+.PHONY: signoff-tile-g11 signoff-top-g11 g11-own-checks
 
-signoff: own-checks eco-own-checks r12-own-checks r13-own-checks
+# the 1.0 GHz releases and the 1.1 GHz grade are two chains that share only release 1.3's
+# sources, so they run side by side, one sign-off run each at a time
+signoff:
+	$(MAKE) -j2 signoff-releases g11-own-checks
+
+signoff-releases: own-checks eco-own-checks r12-own-checks r13-own-checks
 
 signoff-tile: tile-final tile-views
 	signoff run signoff/mlsd_tile.toml
@@ -49,3 +55,13 @@ r13-own-checks: signoff-top-r13
 	  top-r13-check-eco-drc-case top-r13-paths-r12 top-r13-paths-r13 top-r13-equiv top-r13-equiv-case \
 	  scan-sim-top-r13 xsim-top-r13 check-lef-r13 mask-list-r13 mask-list-case r13-bench-case-rtl \
 	  r13-bench-case-netlist r13-handoff-readback
+
+# the 1.1 GHz grade: the tile, then the top that reads the tile's run
+signoff-tile-g11: tile-g11-final tile-g11-views
+	signoff run signoff/mlsd_tile_g11.toml
+
+signoff-top-g11: signoff-tile-g11 top-g11-final r13-sources
+	signoff run signoff/mlsd_top_g11.toml
+
+g11-own-checks: signoff-top-g11
+	scripts/run_checks.sh $(G11_CHECK_PARTS) tile-g11-leakage g11-handoff-readback
