@@ -11,7 +11,9 @@ R1 to R11 come from the first review. Rows S1 to S4 come from a second review of
 the fixed plan, and their fixes are rules of *bardiglio-mlsd detector
 specification* in the section named. Row D1 was found later, by reasoning while
 the clock plan was written into the specification, and changes the plan's clock
-structure.
+structure. Rows G1 to G5 come from a review of the 1.1 GHz grade's plan against
+release 1.2's tile and release 1.3's top timed at 909 ps (run record "1.1 GHz
+grade: release 1.2's tile and release 1.3's top at 909 ps").
 
 Bench runs are named as ``mlsd_top bench, run test=NAME``. The state gives the
 result of the covering run in the whole sign-off runs and project checks named
@@ -188,3 +190,55 @@ in the README.
      - the top's clock tree run, with each memory's lead over its writers in
        its record, and the sign-off's hold check at FF
      - 11 of 15 memories lead by 33 to 87 ps; top hold passes at FF
+   * - G1
+     - At 909 ps the four stages of the recursion lose 91 ps each, and in
+       release 1.2's tile their slacks sum to -174.8 ps (-213.1 ps flat).
+       Clock offsets cancel around the loop and retiming only moves slack
+       between its stages, so neither can close it.
+     - serious
+     - The grade's tile is synthesized at 909 ps and laid out anew, with
+       setup repair to 20 ps after the tree and SLVT within the 25% share
+       (1.1 GHz grade, in *bardiglio-mlsd detector specification*).
+     - the grade's tile sign-off (setup at SS) and the project's class report
+       of its four stages
+     - the four stages sum to +158.3 ps; tile setup +18.5 ps at SS
+   * - G2
+     - Releases 1.0 to 1.2 lost 8.1 to 8.2 ps of setup in flat timing against
+       the tile's own sign-off, so a tile that signs off with less would fail
+       flat at the top.
+     - serious
+     - The tile's configuration holds ``setup_slack_ns`` at 10 ps or more as a
+       goal, and its routed ECO repairs to that margin.
+     - the tile sign-off's goals, and flat timing through the eight tiles
+       (func SS)
+     - tile +18.5 ps; flat +24.9 ps
+   * - G3
+     - The core scan port paths cross the strip: ``scan_in[15]`` reaches tile
+       7's ``scan_in[1]`` over about 850 um of wire under a 50 ps input budget,
+       which missed by 73.2 ps at 909 ps. The tile placed four hold cells
+       (about 250 ps) on each scan input, sized for the hop budget, though a
+       scan input never comes from a neighbour.
+     - serious
+     - The tile's scan inputs keep no hold margin in the grade's constraints,
+       since they come from top ports over at least the top region's width of
+       buffered wire; flat hold through the tiles covers them.
+     - the grade's top sign-off (setup at SS) and flat hold at FF
+     - worst core scan input +74.0 ps, top setup +70.6 ps; flat hold +7.8 ps
+       at FF
+   * - G4
+     - The power bound at TT (12.4 mW for the tile) cannot show the leakage of
+       added SLVT, which is under 1% of the total at TT.
+     - minor
+     - The tile's record gives leakage on its own at TT and at SS (100 C)
+       against release 1.2's.
+     - ``make tile-g11-leakage``
+     - TT 0.034 to 0.054 mW, SS 0.248 to 0.373 mW
+   * - G5
+     - The crossing bounds (``set_max_delay`` on the resets and between
+       ``clk`` and ``ring_clk``) were written as 1000 ps, which at 909 ps is
+       more than the one core period that their reason gives.
+     - minor
+     - The grade's top constraints write them as one functional core period,
+       909 ps.
+     - the grade's top sign-off (sdc, exceptions)
+     - bounded at 909 ps

@@ -318,6 +318,44 @@ Every timing and power figure of the top that involves an SRAM, and the top's
 Liberty views, rest on them and are therefore estimates. The extraction has one
 set of rules, so the three SPEF files of a level hold the same parasitics.
 
+1.1 GHz grade
+=============
+
+Release 2.0 adds a second grade, which runs ``clk`` at 1.1 GHz (909 ps) in
+``func`` and decides 6.6 Gsymbol/s. It is its own pair of levels: the grade's
+tile (``build/mlsd_tile_g11``) and the grade's top (``build/mlsd_top_g11``),
+whose eight tiles are all the grade's tile. A tile of one grade is never
+placed in the other grade's top, because the tops' clock trees are balanced
+to their own tile's insertion delay and the tiles' hop budgets are half of
+their own period. The outline, pins, pin order, tile slots, SRAMs, floorplan,
+modes, resets, ring and port budgets are those of the 1.0 GHz grade, and the
+function is release 1.3's. ``ring_clk`` and the ``shift`` mode stay at
+100 MHz.
+
+The chip provides ``clk`` at 1.1 GHz in ``func``. The port budgets of Port
+budgets are absolute delays and hold unchanged, counted from the grade's own
+mean clock arrival (449.5 ps at SS, 330.3 ps at TT, 262.0 ps at FF). Every
+view of the grade is written and read back by ``make handoff`` into
+``build/handoff/mlsd_tile_g11`` and ``build/handoff/mlsd_top_g11``, with the
+grade's constraints (``constraints/mlsd_tile_g11.sdc``,
+``constraints/mlsd_top_g11.sdc``). Its Liberty views are the only valid
+timing of the grade: a view of the 1.0 GHz grade must not be used for it.
+
+==================================  ==================  ==================
+Figure at TT, on the workload       1.0 GHz grade       1.1 GHz grade
+==================================  ==================  ==================
+power of the block                  208.9 mW (1.3)      233.2 mW
+power of one tile                   10.76 mW (1.2)      12.39 mW
+static drop, top                    1.40%               1.67%
+static drop, tile                   0.31%               0.29%
+==================================  ==================  ==================
+
+The grade's top analysis of the drop loads each SRAM with its locked draw
+scaled by the clock ratio (5.5, 4.4 and 3.3 mW) and each tile with its own
+run's power. The grade's tile leaks more, 0.071 mW at TT against 0.043 mW, and
+0.373 mW at SS (100 C) against 0.248 mW by the project's own count, because
+22.5% of its cells are SLVT against 13.9%.
+
 Changes after release
 =====================
 
@@ -340,21 +378,21 @@ release byte for byte. The change is made as an ECO:
 Release 1.1 is the first such change, Gray-coded symbols on ``dec_data``
 (*bardiglio-mlsd detector specification*, section Changes after release).
 
-=========================  =============================  ==============================  ==============================
-Item                       Release 1.1                    Release 1.2                     Release 1.3
-=========================  =============================  ==============================  ==============================
-Patch                      ``eco/gray_symbols.patch``     none, release 1.1's sources     ``eco/valid_zero.patch``,
-                                                                                          after release 1.1's
-Make rules                 ``eco/gray_symbols.mk``        ``eco/spare_cells.mk``,         ``eco/valid_zero_rtl.mk``,
-                                                          ``flow/tile_r12/tile_r12.mk``   ``eco/valid_zero.mk``
-Layout script              ``eco/gray_symbols.tcl``       ``eco/spare_cells.tcl``,        ``eco/valid_zero_plan.tcl``,
-                                                          ``flow/tile_r12``               ``eco/def_eco.py``,
-                                                                                          ``eco/route_held.tcl``
-Sign-off configuration     ``signoff/mlsd_top_eco.toml``  ``signoff/mlsd_tile_r12.toml``, ``signoff/mlsd_top_r13.toml``
+=========================  =============================  ================================  ==============================
+Item                       Release 1.1                    Release 1.2                       Release 1.3
+=========================  =============================  ================================  ==============================
+Patch                      ``eco/gray_symbols.patch``     none, release 1.1's sources       ``eco/valid_zero.patch``,
+                                                                                            after release 1.1's
+Make rules                 ``eco/gray_symbols.mk``        ``eco/spare_cells.mk``,           ``eco/valid_zero_rtl.mk``,
+                                                          ``flow/tile_r12/tile_r12.mk``     ``eco/valid_zero.mk``
+Layout script              ``eco/gray_symbols.tcl``       ``eco/spare_cells.tcl``,          ``eco/valid_zero_plan.tcl``,
+                                                          ``flow/tile_r12``                 ``eco/def_eco.py``,
+                                                                                            ``eco/route_held.tcl``
+Sign-off configuration     ``signoff/mlsd_top_eco.toml``  ``signoff/mlsd_tile_r12.toml``,   ``signoff/mlsd_top_r13.toml``
                                                           ``signoff/mlsd_top_r12.toml``
-Build folder               ``build/mlsd_top_eco``         ``build/mlsd_tile_r12``,        ``build/mlsd_top_r13``
+Build folder               ``build/mlsd_top_eco``         ``build/mlsd_tile_r12``,          ``build/mlsd_top_r13``
                                                           ``build/mlsd_top_r12``
-=========================  =============================  ==============================  ==============================
+=========================  =============================  ================================  ==============================
 
 ``make`` builds all four releases. ``make tile-final`` and ``make top-final``
 give release 1.0's tile and top in ``build/mlsd_tile`` and ``build/mlsd_top``.
@@ -363,10 +401,14 @@ give release 1.0's tile and top in ``build/mlsd_tile`` and ``build/mlsd_top``.
 ``build/mlsd_tile_r12`` from release 1.0's tile placement, and
 ``make top-r12-final`` the 1.2 top in ``build/mlsd_top_r12`` from the 1.1 top,
 on the 1.2 tile. ``make top-r13-final`` gives the 1.3 top in
-``build/mlsd_top_r13`` from the 1.2 top, on the same tile. ``make signoff``
-runs the sign-off command on all six configurations in that order, at most
-one at a time, and the project's checks on the 1.1, 1.2 and 1.3 tops and on
-the 1.2 tile.
+``build/mlsd_top_r13`` from the 1.2 top, on the same tile.
+``make tile-g11-final`` and ``make top-g11-final`` give the levels of the
+1.1 GHz grade (release 2.0) in ``build/mlsd_tile_g11`` and
+``build/mlsd_top_g11``, laid out anew from their sources. ``make signoff``
+runs the sign-off command on the six configurations of the 1.0 GHz grade in
+release order and, beside them, on the grade's tile and top, so that at most
+two sign-off runs share the machine, and then the project's checks on the
+1.1, 1.2, 1.3 and 2.0 tops and on the 1.2 and 2.0 tiles.
 
 Release 1.3's top is a drop-in for release 1.2's at the chip. Its LEF equals
 release 1.2's in every pin, obstruction and layer (``make check-lef-r13``),

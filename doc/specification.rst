@@ -522,6 +522,40 @@ level. Timing exceptions carry a written reason in the constraints. The
 port budgets are given in *bardiglio-mlsd integration notes*, section Port
 budgets.
 
+1.1 GHz grade
+-------------
+
+The 1.1 GHz grade runs ``clk`` at 909 ps in the ``func`` mode and decides
+6.6 Gsymbol/s at the same 6 symbols per cycle. It is its own tile and top
+(release 2.0), built from release 1.3's RTL on the outline, tile slots, pins,
+memories and floorplan of release 1.2. Every other figure of this section is
+unchanged. The port budgets are absolute delays and stay as they are, the
+tile's hop budgets are again half the period on each side of a channel
+(454.5 ps), and the crossing bounds are one functional core period, 909 ps.
+
+The recursion is a loop of four register stages, so each stage loses 91 ps
+against 1.0 GHz and the loop 364 ps. Clock offsets cancel around the loop, and
+logic moved across its registers leaves the loop's total delay unchanged, so
+the four stage slacks must sum to zero or more by the logic alone. A stage of
+the tile has this budget at the slow corner:
+
+===================================================  ======  =======
+Term                                                 909 ps  1000 ps
+===================================================  ======  =======
+period                                               909     1000
+setup uncertainty                                    -30     -30
+setup margin of the tile against flat timing         -10     -10
+register clock-to-output (``SDFHx1``, QN)            -113    -113
+register setup at D                                  -35     -35
+OCV on the unshared tree (10% of about 60 ps)        -6      -6
+logic and wire, before the 5% late derate            715     806
+logic and wire                                       681     768
+===================================================  ======  =======
+
+Releases 1.0 to 1.2 lost 8.1 to 8.2 ps of setup in flat timing through the
+eight tiles against the tile's own sign-off, so the grade's tile must sign off
+with at least 10 ps of setup slack, and its flow repairs to that margin.
+
 Clock tree
 ==========
 
@@ -896,6 +930,8 @@ Release  Change
 1.1      Gray-coded symbols on ``dec_data``
 1.2      tile hold repair in the sign-off modes, spare cells
 1.3      ``dec_data`` at 0 while ``dec_valid`` is low
+2.0      the 1.1 GHz grade, a new layout of both levels
+         (Clocks and modes, 1.1 GHz grade)
 =======  =================================================
 
 Gray-coded decisions

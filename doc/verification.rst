@@ -557,3 +557,44 @@ configuration. On a clean clone of commit 52f1185 with an empty ``HOME``,
 ``.ci/run`` took 1,104 s and ended with ``checks: 19 passed, 0 failed``, while
 a whole ``make signoff`` shared the machine. The 1.3 bench took 48 s of that.
 
+
+1.1 GHz grade
+=============
+
+The grade (release 2.0) has release 1.3's function, so its benches are
+release 1.3's: ``tb/`` with both patches applied, in the copy in
+``build/mlsd_top_r13/src``, and the tile's bench of ``designs/mlsd_tile.json``,
+whose RTL no release has changed. ``tb/``, ``model/``, ``tests/cases/`` and
+the two patches are unchanged. The benches' own runs keep the core clock at
+1 ns, since RTL simulation has no delays. What ran at 909 ps:
+
+* the sign-off's timing of both levels in both modes at all three corners,
+  with the grade's constraints,
+* the power workloads, ``test=channel`` for the tile and ``test=workload``
+  for the top, each with ``+period_ns=0.909`` on the final netlist,
+* flat timing through the eight grade tiles in both modes at SS and FF, the
+  skew checks and the ``scan_en`` window, on the grade's constraints.
+
+The scan shift through all 20 chains, the four-state reset of both levels and
+the equivalence proofs have no clock period. The top's proof runs in two
+steps, the grade's synthesis against the patched RTL and the layout against
+that synthesis, both EQUIVALENT, and release 1.2's netlist is NOT-EQUIVALENT
+against the same synthesis (``make top-g11-equiv``, ``top-g11-equiv-case``).
+
+Each new configuration carries its own faults. The tile's are two faults of
+the recursion, which its bench must find (``acs_select_pairs_swapped``, which
+pairs the third candidate with the wrong winner, and ``saturation_bound_low``,
+which saturates the level at 127 instead of 255), and a pin moved by 0.54 um,
+which the frozen check against release 1.2's tile must find. The top's are
+release 1.3's three faults of its units through the rebuilt copy, release
+1.2's layout in place of the grade's (equivalence) and a moved pin (frozen).
+
+Checks written for the grade and seen to fail on a bad input: the tile's LEF
+against release 1.2's with one pin moved (``make check-lef-g11-case``), the
+``scan_en`` window check with a 9.8 ns window, the measurement script with a
+wrong reference slack and with a missing SPEF (run record *1.1 GHz grade:
+release 1.2's tile and release 1.3's top at 909 ps*), the leakage script with
+a missing database, and the top's pin stage with a plan cut to 99 pins.
+
+``make ci`` adds the grade's tile through placement with its early
+sign-off.

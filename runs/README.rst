@@ -71,4 +71,12 @@ release_1_3.rst    mlsd_top   release, 1.1    +36.3     0         +5.2       0  
 release_1_3.rst    mlsd_tile  release, 1.2    +34.8     0         +12.0      0         0      7,061
 release_1_3.rst    mlsd_top   release, 1.2    +17.8     0         +5.2       0         0      90,132
 release_1_3.rst    mlsd_top   release, 1.3    +17.8     0         +5.2       0         0      90,132
+g11_measure.rst    mlsd_tile  1.2 at 909 ps   -56.2     -10520    none       none      none   7,061
+g11_measure.rst    mlsd_top   1.3 at 909 ps   -73.2     -192.9    none       none      none   90,132
+tile_g11.rst       mlsd_tile  sign-off, 1     +29.9     0         +13.0      0         0      7,061
+tile_g11.rst       mlsd_tile  sign-off, 2     +21.3     0         +11.5      0         0      7,061
+tile_g11.rst       mlsd_tile  sign-off, 3     +18.5     0         +12.7      0         0      7,061
+top_g11.rst        mlsd_top   repair, 1       -157.7    -1890.2   +10.1      none      none   90,132
+top_g11.rst        mlsd_top   final, 2        +73.5     0         +3.7       none      0      90,132
+top_g11.rst        mlsd_top   sign-off, 3     +70.6     0         +7.3       0         0      90,132
 =================  =========  ==============  ========  ========  =========  ========  =====  ==========

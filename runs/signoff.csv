@@ -11,6 +11,18 @@ mlsd_tile,setup_slack_ns,0.04002
 mlsd_tile,synth_cells,23565
 mlsd_tile,timed_endpoints,19372
 mlsd_tile,wire_length_um,141971
+mlsd_tile_g11,cell_area_um2,4257.91
+mlsd_tile_g11,core_area_um2,6681.26
+mlsd_tile_g11,die_area_um2,7060.56
+mlsd_tile_g11,excepted_endpoints,0
+mlsd_tile_g11,exceptions,2
+mlsd_tile_g11,hold_slack_ns,0.012739
+mlsd_tile_g11,period_ns,0.909
+mlsd_tile_g11,power_mw,12.388
+mlsd_tile_g11,setup_slack_ns,0.018464
+mlsd_tile_g11,synth_cells,24825
+mlsd_tile_g11,timed_endpoints,19372
+mlsd_tile_g11,wire_length_um,147279
 mlsd_tile_r12,cell_area_um2,4153.01
 mlsd_tile_r12,core_area_um2,6681.26
 mlsd_tile_r12,die_area_um2,7060.56
