@@ -60,8 +60,10 @@ r13-own-checks: signoff-top-r13
 signoff-tile-g11: tile-g11-final tile-g11-views
 	signoff run signoff/mlsd_tile_g11.toml
 
-signoff-top-g11: signoff-tile-g11 top-g11-final r13-sources
+# release 1.2's layouts are the failing cases of the grade's proof and its fault, and the
+# reference of its tile's LEF and leakage, so this chain waits for them
+signoff-top-g11: signoff-tile-g11 top-g11-final r13-sources top-r12-final
 	signoff run signoff/mlsd_top_g11.toml
 
-g11-own-checks: signoff-top-g11
+g11-own-checks: signoff-top-g11 tile-r12-final tile-r12-views
 	scripts/run_checks.sh $(G11_CHECK_PARTS) tile-g11-leakage g11-handoff-readback
