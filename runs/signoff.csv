@@ -67,6 +67,22 @@ mlsd_top_eco,setup_slack_ns,0.036343
 mlsd_top_eco,synth_cells,15270
 mlsd_top_eco,timed_endpoints,24060
 mlsd_top_eco,wire_length_um,265241
+mlsd_top_g11,bench_steady_end_ns,4236
+mlsd_top_g11,bench_steady_start_ns,3212
+mlsd_top_g11,bench_symbols_per_cycle,6
+mlsd_top_g11,cell_area_um2,3051.08
+mlsd_top_g11,core_area_um2,90132
+mlsd_top_g11,die_area_um2,90132
+mlsd_top_g11,excepted_endpoints,176
+mlsd_top_g11,exceptions,8
+mlsd_top_g11,hold_slack_ns,0.007345
+mlsd_top_g11,max_delays_ns,0.909
+mlsd_top_g11,period_ns,0.909
+mlsd_top_g11,power_mw,233.185
+mlsd_top_g11,setup_slack_ns,0.07056
+mlsd_top_g11,synth_cells,15170
+mlsd_top_g11,timed_endpoints,24060
+mlsd_top_g11,wire_length_um,252154
 mlsd_top_r12,bench_steady_end_ns,4236
 mlsd_top_r12,bench_steady_start_ns,3212
 mlsd_top_r12,bench_symbols_per_cycle,6

@@ -97,6 +97,7 @@ hop column against tile 0, SS / FF (ps)         0.5 / 3.9               15.7 / 1
 hop nets, longest                               2,080, 5.52 um          2,080, 5.52 um
 SLVT share, top / tile                          4.7% / 13.9%            2.8% / 22.5%
 placed cells, top                               22,229                  20,415
+hold cells, top                                 1,145                   914
 cell area, top (um²)                            3,222.1                 3,051.1
 power on the workload at TT (mW)                208.88 (1.0 GHz)        233.18 (1.1 GHz)
 static drop                                     1.402%                  1.669%

@@ -48,7 +48,7 @@ estimates (est.).
 | Port budgets from the mean clock arrival | 450 / 500 / 400 ps, ring and shift 5 ns | met (hops 500 ps) | met | met (hops 454.5 ps) | met |
 | SLVT share of cells | at most 25% | 13.9% | 4.7% | 22.5% | 2.8% |
 | Inter-tile nets | unbuffered, under 15 um | | 2,080, longest 5.52 um | | 2,080, longest 5.52 um |
-| Hold cells in the tile | at most 1,000 | 810 | | 794 | |
+| Hold cells | tile at most 1,000 | 810 | 1,145 | 794 | 914 |
 | Cell area | reported | 4,153.0 um² | 3,222.1 um² | 4,257.9 um² | 3,051.1 um² |
 | Spare cells | every tile cell within 20 um of a group | 20 groups, 260 cells | 18 groups, 234 cells | 20 groups, 260 cells | 18 groups, 234 cells |
 | Static IR drop per rail | 0.5% tile, 2.5% top | 0.31% | 1.40% (est.) | 0.29% | 1.67% (est.) |
