@@ -405,10 +405,9 @@ on the 1.2 tile. ``make top-r13-final`` gives the 1.3 top in
 ``make tile-g11-final`` and ``make top-g11-final`` give the levels of the
 1.1 GHz grade (release 2.0) in ``build/mlsd_tile_g11`` and
 ``build/mlsd_top_g11``, laid out anew from their sources. ``make signoff``
-runs the sign-off command on the six configurations of the 1.0 GHz grade in
-release order and, beside them, on the grade's tile and top, so that at most
-two sign-off runs share the machine, and then the project's checks on the
-1.1, 1.2, 1.3 and 2.0 tops and on the 1.2 and 2.0 tiles.
+runs the sign-off command on all eight configurations, at most three at a
+time and each top after its tile, and the project's checks on the 1.1, 1.2,
+1.3 and 2.0 tops and on the 1.2 and 2.0 tiles.
 
 Release 1.3's top is a drop-in for release 1.2's at the chip. Its LEF equals
 release 1.2's in every pin, obstruction and layer (``make check-lef-r13``),

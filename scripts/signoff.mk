@@ -1,15 +1,15 @@
 # every level of every release from its sources to GDS, the sign-off command on each, then the
-# project's own checks and the hand-off views read back; each release comes after the one
-# before, so that the earlier checks still run when a later layout fails
+# project's own checks and the hand-off views read back. A top's run waits only for its tile's
+# run, whose report its check of levels reads, so at most three runs go side by side; the
+# checks of the 1.0 GHz releases run one release after the other, since some of them build
+# views that a later release's checks read
 
 .PHONY: signoff signoff-releases signoff-tile signoff-top signoff-eco own-checks eco-own-checks handoff-readback-levels
 .PHONY: signoff-tile-r12 signoff-top-r12 r12-own-checks signoff-top-r13 r13-own-checks
 .PHONY: signoff-tile-g11 signoff-top-g11 g11-own-checks
 
-# the 1.0 GHz releases and the 1.1 GHz grade are two chains that share only release 1.3's
-# sources, so they run side by side, one sign-off run each at a time
 signoff:
-	$(MAKE) -j2 signoff-releases g11-own-checks
+	$(MAKE) -j3 -k signoff-releases g11-own-checks
 
 signoff-releases: own-checks eco-own-checks r12-own-checks r13-own-checks
 
@@ -20,7 +20,7 @@ signoff-tile: tile-final tile-views
 signoff-top: signoff-tile top-final
 	signoff run signoff/mlsd_top.toml
 
-signoff-eco: signoff-top eco-final eco-synth
+signoff-eco: signoff-tile eco-final eco-synth
 	signoff run signoff/mlsd_top_eco.toml
 
 # the released levels' read-back alone, so that their checks never wait on the ECO layout
@@ -31,26 +31,26 @@ own-checks: signoff-top
 	  check-flat-timing-case check-skew-case check-slvt-case check-hops-case top-freeze-equiv top-freeze-equiv-case \
 	  handoff-readback-levels
 
-eco-own-checks: signoff-eco
+eco-own-checks: signoff-eco own-checks
 	scripts/run_checks.sh $(ECO_CHECK_PARTS) eco-equiv eco-equiv-case eco-handoff-readback
 
 # release 1.2: the tile, then the top that reads the tile's run
-signoff-tile-r12: eco-own-checks tile-r12-final tile-r12-views
+signoff-tile-r12: tile-r12-final tile-r12-views
 	signoff run signoff/mlsd_tile_r12.toml
 
 signoff-top-r12: signoff-tile-r12 top-r12-final eco-synth
 	signoff run signoff/mlsd_top_r12.toml
 
-r12-own-checks: signoff-top-r12
+r12-own-checks: signoff-top-r12 signoff-tile eco-own-checks
 	scripts/run_checks.sh tile-r12-check tile-r12-check-case tile-r12-hold-gap check-lef-r12 check-lef-case \
 	  $(TOP12_CHECK_PARTS) top-r12-equiv scan-sim-tile-r12 xsim-tile-r12 scan-sim-top-r12 xsim-top-r12 \
 	  r12-handoff-readback
 
 # release 1.3: the top alone, on release 1.2's tile, after release 1.2's checks
-signoff-top-r13: signoff-top-r12 r12-own-checks top-r13-final r13-synth
+signoff-top-r13: signoff-tile-r12 top-r13-final r13-synth
 	signoff run signoff/mlsd_top_r13.toml
 
-r13-own-checks: signoff-top-r13
+r13-own-checks: signoff-top-r13 r12-own-checks
 	scripts/run_checks.sh top-r13-checks top-r13-check-wiring top-r13-check-wiring-case top-r13-check-eco-drc \
 	  top-r13-check-eco-drc-case top-r13-paths-r12 top-r13-paths-r13 top-r13-equiv top-r13-equiv-case \
 	  scan-sim-top-r13 xsim-top-r13 check-lef-r13 mask-list-r13 mask-list-case r13-bench-case-rtl \
@@ -60,9 +60,9 @@ r13-own-checks: signoff-top-r13
 signoff-tile-g11: tile-g11-final tile-g11-views
 	signoff run signoff/mlsd_tile_g11.toml
 
-# release 1.2's layouts are the failing cases of the grade's proof and its fault, and the
-# reference of its tile's LEF and leakage, so this chain waits for them
-signoff-top-g11: signoff-tile-g11 top-g11-final r13-sources top-r12-final
+# release 1.3's layout is the start of the grade's frozen check, release 1.2's the failing
+# case of its proof and its fault and the reference of its tile's LEF and leakage
+signoff-top-g11: signoff-tile-g11 top-g11-final r13-sources top-r12-final top-r13-final
 	signoff run signoff/mlsd_top_g11.toml
 
 g11-own-checks: signoff-top-g11 tile-r12-final tile-r12-views

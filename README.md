@@ -123,7 +123,7 @@ to a cache folder.
 |---|---|
 | `make ci` | the test command that `.ci/run` calls: model tests, both benches with coverage and mutants, the benches of release 1.1's, 1.2's and 1.3's configurations, both levels through placement, release 1.2's tile through its clock tree and the 1.1 GHz grade's tile through placement, with their checks, equivalence and early sign-off; ends with `checks: N passed, N failed` |
 | `make` | every level of every release to GDS, with the tiles' views |
-| `make signoff` | every level of every release from its sources to GDS, the sign-off command on each of the eight configurations, the 1.0 GHz grade's six in release order and the 1.1 GHz grade's two beside them, at most two at a time, then the project's own checks on the 1.1, 1.2, 1.3 and 2.0 tops and the 1.2 and 2.0 tiles, and the hand-off views read back |
+| `make signoff` | every level of every release from its sources to GDS, the sign-off command on each of the eight configurations, at most three at a time and each top after its tile, the project's own checks on the 1.1, 1.2, 1.3 and 2.0 tops and the 1.2 and 2.0 tiles, and the hand-off views read back |
 | `make eco-final` | release 1.1's top: the patched copy of the sources, its synthesis, and the ECO on release 1.0's final top database, in `build/mlsd_top_eco` |
 | `make tile-r12-final`, `make top-r12-final` | release 1.2's tile in `build/mlsd_tile_r12` and its top, with spare cells, in `build/mlsd_top_r12` |
 | `make top-r13-final` | release 1.3's top, changed in metal alone from release 1.2's, in `build/mlsd_top_r13` |
