@@ -597,4 +597,11 @@ release 1.2's tile and release 1.3's top at 909 ps*), the leakage script with
 a missing database, and the top's pin stage with a plan cut to 99 pins.
 
 ``make ci`` adds the grade's tile through placement with its early
-sign-off.
+sign-off, and keeps release 1.0's tile targets beside it. On a clean clone of
+commit 9d6223c with an empty ``HOME``, ``.ci/run`` took 1,805 s and ended with
+``checks: 21 passed, 0 failed``, the grade's two targets 23 s and 67 s of it.
+On a clean clone of the release commit 040294e, with an empty ``HOME`` and
+the release's clean ``make signoff`` sharing the machine for all of it, it
+took 2,297 s and ended with ``checks: 21 passed, 0 failed``; the grade's two
+targets took 71 s and 189 s, and the top's bench 920 s (338 s in release
+1.1's run on an idle machine).

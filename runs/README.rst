@@ -79,4 +79,20 @@ tile_g11.rst       mlsd_tile  sign-off, 3     +18.5     0         +12.7      0  
 top_g11.rst        mlsd_top   repair, 1       -157.7    -1890.2   +10.1      none      none   90,132
 top_g11.rst        mlsd_top   final, 2        +73.5     0         +3.7       none      0      90,132
 top_g11.rst        mlsd_top   sign-off, 3     +70.6     0         +7.3       0         0      90,132
+release_2_0.rst    mlsd_tile  sign-off        +40.0     0         +14.0      0         0      7,061
+release_2_0.rst    mlsd_top   sign-off, 1.0   +36.4     0         +5.2       0         0      90,132
+release_2_0.rst    mlsd_top   sign-off, 1.1   +36.3     0         +5.2       0         0      90,132
+release_2_0.rst    mlsd_tile  sign-off, 1.2   +34.8     0         +12.0      0         0      7,061
+release_2_0.rst    mlsd_top   sign-off, 1.2   +17.8     0         +5.2       0         0      90,132
+release_2_0.rst    mlsd_top   sign-off, 1.3   +17.8     0         +5.2       0         0      90,132
+release_2_0.rst    mlsd_tile  sign-off, 2.0   +18.5     0         +12.7      0         0      7,061
+release_2_0.rst    mlsd_top   sign-off, 2.0   +70.6     0         +7.3       0         0      90,132
+release_2_0.rst    mlsd_tile  release         +40.0     0         +14.0      0         0      7,061
+release_2_0.rst    mlsd_top   release, 1.0    +36.4     0         +5.2       0         0      90,132
+release_2_0.rst    mlsd_top   release, 1.1    +36.3     0         +5.2       0         0      90,132
+release_2_0.rst    mlsd_tile  release, 1.2    +34.8     0         +12.0      0         0      7,061
+release_2_0.rst    mlsd_top   release, 1.2    +17.8     0         +5.2       0         0      90,132
+release_2_0.rst    mlsd_top   release, 1.3    +17.8     0         +5.2       0         0      90,132
+release_2_0.rst    mlsd_tile  release, 2.0    +18.5     0         +12.7      0         0      7,061
+release_2_0.rst    mlsd_top   release, 2.0    +70.6     0         +7.3       0         0      90,132
 =================  =========  ==============  ========  ========  =========  ========  =====  ==========

@@ -14,7 +14,11 @@ hardened tile (`mlsd_tile`), about 214,000 to 235,000 placed cells in a strip of
 
 ## Status
 
-This is release 2.0, the 1.1 GHz grade. It decides 6.6 Gsymbol/s at the same 6
+This is release 2.0, the 1.1 GHz grade, commit 040294e
+([runs/release_2_0.rst](runs/release_2_0.rst)). Its clean `make signoff` on a
+fresh checkout ended with `SIGNOFF PASS` for all eight configurations of both
+grades and 94 project checks passed, and `signoff run --release` passed on
+every configuration. It decides 6.6 Gsymbol/s at the same 6
 symbols per cycle, with release 1.3's function (Gray-coded decisions, and
 `dec_data` at 0 while `dec_valid` is low). Both levels are new layouts: the
 tile's unchanged RTL synthesized and laid out at 909 ps on release 1.2's
@@ -27,11 +31,13 @@ implementation and the tile's scan input constraints closed timing
 The 1.0 GHz grade stays release 1.3 (commit 52f1185), and `make` still builds
 releases 1.0 to 1.3 byte for byte.
 
-The figures of the 1.1 GHz grade below come from the development sign-off of
-the grade (`signoff run signoff/mlsd_tile_g11.toml` and
-`signoff/mlsd_top_g11.toml`, on the layouts of the two run records) and the
-project's checks on the same layouts. Those of the 1.0 GHz grade come from the
-clean run of release 1.3 ([runs/release_1_3.rst](runs/release_1_3.rst)).
+The figures of the 1.1 GHz grade below come from the clean run of release
+2.0 (commit 040294e: its sign-off of `signoff/mlsd_tile_g11.toml` and
+`signoff/mlsd_top_g11.toml` and the project's checks in the same run), which
+built the layouts of the grade's two run records byte for byte and gave the
+same figures. Those of the 1.0 GHz grade come from the clean run of release
+1.3 ([runs/release_1_3.rst](runs/release_1_3.rst)); release 2.0's clean run
+built and signed off those layouts again with the same figures.
 Figures that involve the SRAMs rest on their typical-only views and are
 estimates (est.).
 
@@ -70,9 +76,6 @@ ended with `SIGNOFF PASS` for all six configurations of the 1.0 GHz grade and
 
 Open and unchecked:
 
-- Release 2.0 has not yet had its clean `make signoff` and `signoff run
-  --release` on a fresh checkout. Until then its figures are those of the
-  development sign-off named above.
 - The SRAMs have typical-only timing and power views and no layout. The GDS
   draws each memory as its LEF pins, with the supply straps pulled back from
   the signal pins ([runs/top_drc.rst](runs/top_drc.rst)).
