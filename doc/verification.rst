@@ -603,5 +603,8 @@ commit 9d6223c with an empty ``HOME``, ``.ci/run`` took 1,805 s and ended with
 On a clean clone of the release commit 040294e, with an empty ``HOME`` and
 the release's clean ``make signoff`` sharing the machine for all of it, it
 took 2,297 s and ended with ``checks: 21 passed, 0 failed``; the grade's two
-targets took 71 s and 189 s, and the top's bench 920 s (338 s in release
-1.1's run on an idle machine).
+targets took 71 s and 189 s, and the top's bench 920 s. A second run on a
+new clean clone of 040294e, on a machine running nothing else, took 981 s
+(16.4 min) and ended with ``checks: 21 passed, 0 failed``; the grade's two
+targets took 26 s and 76 s of it and the top's bench 381 s. CI therefore keeps
+release 1.0's tile targets beside the grade's.

@@ -105,5 +105,9 @@ CI
 failed``. The clean ``make signoff`` above shared the machine for all of it
 (load average 40 to 59 on 15 cores), and the top's bench took 920 s of it.
 The grade's tile through placement took 71 s and its early sign-off 189 s.
-An earlier run on commit 9d6223c, which shared the machine with the first
-clean run, took 1,805 s with the same 21 checks passed.
+A second run on a new clean clone of 040294e with an empty ``HOME``, from
+10:55:44 to 11:12:05 with nothing else running, took 981 s and ended with
+``checks: 21 passed, 0 failed``: the top's bench 381 s, the grade's tile
+through placement 26 s and its early sign-off 76 s. An earlier run on commit
+9d6223c, which shared the machine with the first clean run, took 1,805 s
+with the same 21 checks passed.
