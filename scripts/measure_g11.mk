@@ -3,6 +3,7 @@
 # (signoff/measure/*.toml), and flat through the tiles; see runs/g11_measure.rst
 #   make measure-g11-tile measure-g11-top measure-g11-flat
 # Each fails on a missing input, on a worst slack that is not the sign-off's within 0.5 ps,
+# on an endpoint whose slack is not the sign-off's within 0.5 ps (1.0 ps at an output port),
 # and on a class without a path.
 
 MEASURE_G11        := $(BUILD)/measure_g11
@@ -45,14 +46,16 @@ measure_g11_run = mkdir -p $(MEASURE_G11); \
 measure-g11-tile:
 	@$(call measure_g11_run,tile,RUN_DIR=$(MEASURE_G11_TILE_RUN) SDC_FILE=$(MEASURE_G11_TILE_SDC) \
 	  REFERENCE_PS=$(MEASURE_G11_TILE_REF) LAYOUT_LEFS="$(MEASURE_G11_TILE_LEFS)",$(MEASURE_G11_SCRIPT) $(LIB_SLOW) $(MEASURE_G11_TILE_SDC) \
-	  $(MEASURE_G11_TILE_RUN)/layout/final.odb $(MEASURE_G11_TILE_RUN)/parasitics/SS.spef)
+	  $(MEASURE_G11_TILE_RUN)/layout/final.odb $(MEASURE_G11_TILE_RUN)/parasitics/SS.spef \
+	  $(MEASURE_G11_TILE_RUN)/timing/func/SS/sta.tsv)
 
 measure-g11-top:
 	@$(call measure_g11_run,top,RUN_DIR=$(MEASURE_G11_TOP_RUN) SDC_FILE=$(MEASURE_G11_TOP_SDC) \
 	  REFERENCE_PS=$(MEASURE_G11_TOP_REF) LAYOUT_LEFS="$(MEASURE_G11_TOP_LEFS)" MEMORY_LIBS="$(MEASURE_G11_MEMORY_LIBS)" \
 	  TILE_LIB=$(MEASURE_G11_TILE_VIEWS)/mlsd_tile_SS.lib,$(MEASURE_G11_SCRIPT) $(LIB_SLOW) $(MEASURE_G11_MEMORY_LIBS) \
 	  $(MEASURE_G11_TILE_VIEWS)/mlsd_tile_SS.lib $(MEASURE_G11_TOP_SDC) \
-	  $(MEASURE_G11_TOP_RUN)/layout/final.odb $(MEASURE_G11_TOP_RUN)/parasitics/SS.spef)
+	  $(MEASURE_G11_TOP_RUN)/layout/final.odb $(MEASURE_G11_TOP_RUN)/parasitics/SS.spef \
+	  $(MEASURE_G11_TOP_RUN)/timing/func/SS/sta.tsv)
 
 measure-g11-flat:
 	@$(call measure_g11_run,flat,SDC_FILE=$(MEASURE_G11_TOP_SDC) LIB_FAST="$(LIB_FAST)" \

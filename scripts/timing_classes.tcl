@@ -86,14 +86,13 @@ if {$level eq "flat"} {
     # run's sta.tsv names the sign-off's pick, that register is taken here too.
     set ::picked {}
     set facts $run/timing/func/SS/sta.tsv
-    if {[file exists $facts]} {
-        set file [open $facts]
-        while {[gets $file line] >= 0} {
-            set fields [split $line \t]
-            if {[lindex $fields 0] eq "reference"} { dict set ::picked [lindex $fields 1] [lindex $fields 2] }
-        }
-        close $file
+    require $facts
+    set file [open $facts]
+    while {[gets $file line] >= 0} {
+        set fields [split $line \t]
+        if {[lindex $fields 0] eq "reference"} { dict set ::picked [lindex $fields 1] [lindex $fields 2] }
     }
+    close $file
     rename ::source ::real_source
     proc ::source {args} {
         set result [uplevel 1 [list ::real_source {*}$args]]
@@ -120,15 +119,70 @@ if {$level eq "flat"} {
         }
         return $result
     }
+    # output budgets, set again after the parasitics
+    set ::output_budgets {}
+    rename ::set_output_delay ::real_set_output_delay
+    proc ::set_output_delay {args} {
+        if {"-reference_pin" in $args} { lappend ::output_budgets $args }
+        uplevel 1 [list ::real_set_output_delay {*}$args]
+    }
     read_sdc $sdc
     rename ::source {}
     rename ::real_source ::source
+    rename ::set_output_delay {}
+    rename ::real_set_output_delay ::set_output_delay
     foreach clock [all_clocks] { if {![$clock is_virtual]} { set_propagated_clock $clock } }
     set_operating_conditions -analysis_type on_chip_variation
     set ::sta_recovery_removal_checks_enabled 1
     set ::sta_gated_clock_checks_enabled 1
     # as the sign-off: once the SDC has asked for arrivals, the parasitics are read again
     read_spef $spef
+
+    # The sign-off's timer counts an output delay from the reference register's clock arrival on
+    # the data's own side (late for setup, early for hold), with no reconvergence credit. This
+    # timer takes the capturing side with the credit, so each such delay is set again against
+    # the bare clock edge, less the arrival that the sign-off's timer takes.
+    foreach budget $::output_budgets {
+        set words $budget
+        set options {}
+        foreach key {-clock -reference_pin} {
+            set position [lsearch -exact $words $key]
+            if {$position < 0} {
+                fail "set_output_delay $budget: a reference register needs -clock"
+                finish
+            }
+            dict set options $key [lindex $words $position+1]
+            set words [lreplace $words $position $position+1]
+        }
+        set sides {}
+        foreach flag {-max -min} {
+            set position [lsearch -exact $words $flag]
+            if {$position >= 0} {
+                lappend sides [string range $flag 1 end]
+                set words [lreplace $words $position $position]
+            }
+        }
+        if {[llength $sides] == 0} { set sides {max min} }
+        if {[llength $words] != 2} {
+            fail "set_output_delay $budget: only -clock, -reference_pin, -max and -min are taken with a reference register"
+            finish
+        }
+        lassign $words delay ports
+        set clock [lindex [get_clocks [dict get $options -clock]] 0]
+        set pin [lindex [get_pins [dict get $options -reference_pin]] 0]
+        set reaching [lmap other [get_property $pin clocks] { get_full_name $other }]
+        if {$reaching ne [list [get_full_name $clock]]} {
+            fail "reference register [get_full_name $pin] is reached by '$reaching', not by [get_full_name $clock] alone"
+            finish
+        }
+        set edge [sta::time_sta_ui [lindex [$clock waveform] 0]]
+        foreach side $sides {
+            set latency [expr {[get_property $pin arrival_${side}_rise] - $edge}]
+            set_output_delay -clock $clock -$side [expr {$delay - $latency}] $ports
+        }
+        say [format "output budget %s %s ps of %d ports set against the clock edge, less %s's arrival" \
+            [join $sides /] $delay [llength $ports] [get_full_name $pin]]
+    }
     say "timing classes, $level: $odb, $spef, func SS, $sdc"
 }
 
@@ -250,48 +304,57 @@ if {$level ne "flat"} {
         finish
     }
     say [format "matches the sign-off's %.1f ps within 0.5 ps (%+.2f ps)" $reference [expr {$worst_ps - $reference}]]
-    # endpoint by endpoint against the sign-off's own list of slacks, where the run holds it
-    set facts $run/timing/func/SS/sta.tsv
-    if {[file exists $facts]} {
-        set theirs {}
-        set file [open $facts]
-        while {[gets $file line] >= 0} {
-            set fields [split $line \t]
-            if {[lindex $fields 0] eq "slack" && [lindex $fields 1] eq "max"} {
-                set slack [expr {[lindex $fields 4] * 1000.0}]
-                set pin [lindex $fields 5]
-                if {![dict exists $theirs $pin] || $slack < [dict get $theirs $pin]} { dict set theirs $pin $slack }
-            }
+    # endpoint by endpoint against the sign-off's own list of slacks
+    # An output port gets 1.0 ps, not 0.5, because nothing on its capture side cancels the two
+    # timers' delay difference on the launching clock path (up to 0.24 ps at the top's tile clock pins).
+    set tolerance [dict create register 0.5 port 1.0]
+    set theirs {}
+    set file [open $facts]
+    while {[gets $file line] >= 0} {
+        set fields [split $line \t]
+        if {[lindex $fields 0] eq "slack" && [lindex $fields 1] eq "max"} {
+            set slack [expr {[lindex $fields 4] * 1000.0}]
+            set pin [lindex $fields 5]
+            if {![dict exists $theirs $pin] || $slack < [dict get $theirs $pin]} { dict set theirs $pin $slack }
         }
-        close $file
-        foreach kind {register port} {
-            set matched($kind) 0
-            set largest($kind) 0.0
-            set at($kind) -
-            set flipped($kind) {}
-            set apart($kind) 0
+    }
+    close $file
+    foreach kind {register port} {
+        set matched($kind) 0
+        set largest($kind) 0.0
+        set at($kind) -
+        set flipped($kind) {}
+        set apart($kind) {}
+    }
+    set timed {}
+    foreach path $all {
+        set endpoint [get_property $path endpoint]
+        set pin [name $endpoint]
+        dict set timed $pin 1
+        if {![dict exists $theirs $pin]} continue
+        set kind [expr {[$endpoint is_top_level_port] ? "port" : "register"}]
+        incr matched($kind)
+        set mine [ps [$path slack]]
+        set other [dict get $theirs $pin]
+        if {abs($mine - $other) > [dict get $tolerance $kind]} { lappend apart($kind) [format "%s %.1f/%.1f" $pin $mine $other] }
+        if {abs($mine - $other) > $largest($kind)} { set largest($kind) [expr {abs($mine - $other)}]; set at($kind) $pin }
+        if {($mine < 0) != ($other < 0)} { lappend flipped($kind) [format "%s %.1f/%.1f" $pin $mine $other] }
+    }
+    set untimed [lmap pin [dict keys $theirs] { if {[dict exists $timed $pin]} continue; set pin }]
+    set their_failing [llength [lmap {pin slack} $theirs { if {$slack >= 0} continue; set pin }]]
+    say "against the sign-off's sta.tsv ([dict size $theirs] setup endpoints, $their_failing fail there):"
+    foreach kind {register port} {
+        say [format "  %-8s endpoints: %5d found here, %d of them more than %.1f ps apart, largest difference %.2f ps (%s)" \
+            $kind $matched($kind) [llength $apart($kind)] [dict get $tolerance $kind] $largest($kind) $at($kind)]
+        if {[llength $flipped($kind)]} {
+            say "           fail in one and not the other (here/sign-off, ps): [join $flipped($kind) {, }]"
         }
-        foreach path $all {
-            set endpoint [get_property $path endpoint]
-            set pin [name $endpoint]
-            if {![dict exists $theirs $pin]} continue
-            set kind [expr {[$endpoint is_top_level_port] ? "port" : "register"}]
-            incr matched($kind)
-            set mine [ps [$path slack]]
-            set other [dict get $theirs $pin]
-            if {abs($mine - $other) > 0.5} { incr apart($kind) }
-            if {abs($mine - $other) > $largest($kind)} { set largest($kind) [expr {abs($mine - $other)}]; set at($kind) $pin }
-            if {($mine < 0) != ($other < 0)} { lappend flipped($kind) [format "%s %.1f/%.1f" $pin $mine $other] }
+        if {[llength $apart($kind)]} {
+            fail "[llength $apart($kind)] $kind endpoints differ from the sign-off's by more than [dict get $tolerance $kind] ps (here/sign-off, ps): [join [lrange $apart($kind) 0 4] {, }]"
         }
-        set their_failing [llength [lmap {pin slack} $theirs { if {$slack >= 0} continue; set pin }]]
-        say "against the sign-off's sta.tsv ([dict size $theirs] setup endpoints, $their_failing fail there):"
-        foreach kind {register port} {
-            say [format "  %-8s endpoints: %5d found here, %d of them more than 0.5 ps apart, largest difference %.2f ps (%s)" \
-                $kind $matched($kind) $apart($kind) $largest($kind) $at($kind)]
-            if {[llength $flipped($kind)]} {
-                say "           fail in one and not the other (here/sign-off, ps): [join $flipped($kind) {, }]"
-            }
-        }
+    }
+    if {[llength $untimed]} {
+        fail "[llength $untimed] of the sign-off's setup endpoints are not timed here: [join [lrange $untimed 0 4] {, }]"
     }
 }
 say ""
