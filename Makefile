@@ -5,6 +5,7 @@ include flow/common/common.mk
 include flow/tile/tile.mk
 -include flow/tile_r12/tile_r12.mk
 -include flow/tile_g11/tile_g11.mk
+-include flow/tile_h130/tile_h130.mk
 -include flow/top/top.mk
 -include eco/gray_symbols.mk
 -include eco/gray_symbols_checks.mk
@@ -16,6 +17,8 @@ include flow/tile/tile.mk
 -include eco/valid_zero_drc.mk
 -include flow/top_g11/top_g11.mk
 -include flow/top_g11/checks.mk
+-include flow/top_h130/top_h130.mk
+-include flow/top_h130/checks.mk
 include flow/handoff.mk
 include scripts/ci.mk
 -include scripts/netlist_sim.mk

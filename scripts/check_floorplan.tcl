@@ -67,6 +67,13 @@ set width [um [$die xMax]]
 set height [um [$die yMax]]
 set tech [[ord::get_db] getTech]
 
+# outline within a slot, where one is given
+if {[info exists ::env(DIE_MAX_WIDTH_UM)] && [info exists ::env(DIE_MAX_HEIGHT_UM)]} {
+    result [expr {$width <= $::env(DIE_MAX_WIDTH_UM) + 1e-6 && $height <= $::env(DIE_MAX_HEIGHT_UM) + 1e-6}] outline \
+        [format "die %.3f um long and %.3f um high, slot at most %.1f by %.1f um" $width $height \
+            $::env(DIE_MAX_WIDTH_UM) $::env(DIE_MAX_HEIGHT_UM)]
+}
+
 # cells by kind
 # fill and decap take every gap of a routed level, so UTILIZATION_WITHOUT_SPACERS=1 leaves
 # them out of the utilization

@@ -166,27 +166,32 @@ def compare(reference, candidate):
     return differences
 
 
-if len(sys.argv) != 3:
-    print("usage: check_lef.py REFERENCE.lef CANDIDATE.lef", file=sys.stderr)
-    sys.exit(2)
-reference_path, candidate_path = sys.argv[1:]
+def main():
+    if len(sys.argv) != 3:
+        print("usage: check_lef.py REFERENCE.lef CANDIDATE.lef", file=sys.stderr)
+        sys.exit(2)
+    reference_path, candidate_path = sys.argv[1:]
 
-try:
-    reference = read_lef(reference_path)
-    candidate = read_lef(candidate_path)
-except LefError as error:
-    print("check_lef: %s" % error, file=sys.stderr)
-    sys.exit(2)
+    try:
+        reference = read_lef(reference_path)
+        candidate = read_lef(candidate_path)
+    except LefError as error:
+        print("check_lef: %s" % error, file=sys.stderr)
+        sys.exit(2)
 
-differences = compare(reference, candidate)
-for line in differences[:SHOWN]:
-    print(line)
-if len(differences) > SHOWN:
-    print("%d more differences" % (len(differences) - SHOWN))
+    differences = compare(reference, candidate)
+    for line in differences[:SHOWN]:
+        print(line)
+    if len(differences) > SHOWN:
+        print("%d more differences" % (len(differences) - SHOWN))
 
-summary = "%s against %s" % (candidate_path, reference_path)
-if differences:
-    print("FAIL  lef %s: %d difference%s" % (summary, len(differences), "s"[:len(differences) > 1]))
-    sys.exit(1)
-print("pass  lef %s: %d pins, %d obstructions, %d layers" % (summary, len(candidate["pins"]),
-                                                           len(candidate["obs"]), len(layers(candidate))))
+    summary = "%s against %s" % (candidate_path, reference_path)
+    if differences:
+        print("FAIL  lef %s: %d difference%s" % (summary, len(differences), "s"[:len(differences) > 1]))
+        sys.exit(1)
+    print("pass  lef %s: %d pins, %d obstructions, %d layers" % (summary, len(candidate["pins"]),
+                                                               len(candidate["obs"]), len(layers(candidate))))
+
+
+if __name__ == "__main__":
+    main()

@@ -6,7 +6,7 @@ SIGNOFF_RUNS := $(BUILD)/signoff_runs
 .PHONY: model-test bench-tile bench-top early-tile early-top
 CI_TARGETS := model-test bench-tile bench-top eco-bench tile-place tile-check tile-equiv check-floorplan-tile tile-views \
   early-tile top-place check-floorplan-top check-floorplan-case early-top tile-r12-cts early-tile-r12 bench-tile-r12 \
-  bench-top-r12 bench-top-r13 tile-g11-place early-tile-g11
+  bench-top-r12 bench-top-r13 tile-g11-place early-tile-g11 tile-h130-global early-tile-h130
 
 # reference model and the generated cases
 model-test:
@@ -46,3 +46,8 @@ bench-top-r13: r13-bench
 .PHONY: early-tile-g11
 early-tile-g11: tile-g11-place
 	signoff run signoff/mlsd_tile_g11.toml --early $(BUILD)/mlsd_tile_g11/place.def --out $(SIGNOFF_RUNS)/ci_tile_g11_early
+
+# the 130 um derivative: the tile through global placement in its new outline, judged early
+.PHONY: early-tile-h130
+early-tile-h130: tile-h130-global
+	signoff run signoff/mlsd_tile_h130.toml --early $(BUILD)/mlsd_tile_h130/global.def --out $(SIGNOFF_RUNS)/ci_tile_h130_early

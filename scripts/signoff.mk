@@ -7,9 +7,10 @@
 .PHONY: signoff signoff-releases signoff-tile signoff-top signoff-eco own-checks eco-own-checks handoff-readback-levels
 .PHONY: signoff-tile-r12 signoff-top-r12 r12-own-checks signoff-top-r13 r13-own-checks
 .PHONY: signoff-tile-g11 signoff-top-g11 g11-own-checks
+.PHONY: signoff-tile-h130 signoff-top-h130 h130-own-checks
 
 signoff:
-	$(MAKE) -j3 -k signoff-releases g11-own-checks
+	$(MAKE) -j3 -k signoff-releases g11-own-checks h130-own-checks
 
 signoff-releases: own-checks eco-own-checks r12-own-checks r13-own-checks
 
@@ -67,3 +68,16 @@ signoff-top-g11: signoff-tile-g11 top-g11-final r13-sources top-r12-final top-r1
 
 g11-own-checks: signoff-top-g11 tile-r12-final tile-r12-views
 	scripts/run_checks.sh $(G11_CHECK_PARTS) tile-g11-leakage g11-handoff-readback
+
+# the 130 um derivative: the tile, whose frozen pin order starts from release 1.2's layout,
+# then the top, whose failing case of the proof is release 1.2's layout
+signoff-tile-h130: tile-h130-final tile-h130-views tile-r12-final
+	signoff run signoff/mlsd_tile_h130.toml
+
+signoff-top-h130: signoff-tile-h130 top-h130-final r13-sources top-r12-final
+	signoff run signoff/mlsd_top_h130.toml
+
+# release 1.2's tile views are the reference of the pin order check, and release 1.0's top
+# the failing case of the spare reach
+h130-own-checks: signoff-top-h130 tile-r12-views top-final
+	scripts/run_checks.sh $(H13_CHECK_PARTS) h130-handoff-readback
