@@ -13,7 +13,10 @@ specification* in the section named. Row D1 was found later, by reasoning while
 the clock plan was written into the specification, and changes the plan's clock
 structure. Rows G1 to G5 come from a review of the 1.1 GHz grade's plan against
 release 1.2's tile and release 1.3's top timed at 909 ps (run record "1.1 GHz
-grade: release 1.2's tile and release 1.3's top at 909 ps").
+grade: release 1.2's tile and release 1.3's top at 909 ps"). Rows H1 to H3
+concern the 130 um derivative: H1 came from deriving its outline, H2 from the
+spare reach check on its first top layout, and H3 from deriving the tile's hop
+hold budget again for the shorter strip.
 
 Bench runs are named as ``mlsd_top bench, run test=NAME``. The state gives the
 result of the covering run in the whole sign-off runs and project checks named
@@ -242,3 +245,44 @@ in the README.
        909 ps.
      - the grade's top sign-off (sdc, exceptions)
      - bounded at 909 ps
+   * - H1
+     - At 130 um the top region's width is set by its memory rows (203.8 um)
+       and not by its area (196.7 um at 52%). A south row of the tap ring,
+       the four sample banks and three decision memories spans 196.8 um and
+       needs a region of 220.5 um, so the strip would be about 724.8 um long
+       and 94,130 um², over both the 720 um slot and the 93,600 um² goal.
+     - serious
+     - The south row keeps two decision memories, and the north row stacks
+       the two reorder banks in one place beside six decision memories, which
+       also splits the locked SRAM draw 34 and 36 mW between the rows (130 um
+       derivative, Floorplan).
+     - ``make top-h130-check-floorplan`` (slot outline, utilization, pin
+       channels) with its failing case, and the derivative's top sign-off
+       (outline goal)
+     - die 708.102 x 129.87 um, 91,961 um²
+   * - H2
+     - Release 1.2's spare placement, a group at the logic's centre in each
+       cell of a grid, left cells of the derivative's top 42.0 um from a group
+       (a repair buffer deep in a sample bank's pin channel), because the pin
+       channels run 42 to 47 um from the die edge to the middle band and
+       collect hold and repair buffers.
+     - serious
+     - The top places its groups after repair, each where it reaches the most
+       cells not yet within reach, then one at any cell still out of reach
+       (130 um derivative, Spare cells). The corridor's clock buffers and the
+       east margin's tie cells carry none.
+     - ``make top-h130-check-spares``, whose failing case is release 1.0's
+       top without spare groups
+     - 37 groups, every cell of the top region within 18.5 um of one
+   * - H3
+     - The tile's hop hold budget of 51 ps holds 25 ps of OCV on about 250 ps
+       of the top's tree below its first split. The derivative's shorter
+       corridor changes that tree, so the budget no longer followed from it.
+     - minor
+     - The tree below the first split was measured on both tops
+       (``make top-tree-split``, ``make top-h130-tree-split``), 259.8 to
+       267.8 ps in release 1.0's and 196.4 to 199.8 ps in the derivative's,
+       and the derivative's tile takes 20 + 20 + 6 = 46 ps (130 um derivative,
+       Tile input hold).
+     - flat hold through the eight derivative tiles at FF and SS
+     - flat hold +6.2 ps at FF, +24.9 ps at SS

@@ -356,6 +356,72 @@ run's power. The grade's tile leaks more, 0.071 mW at TT against 0.043 mW, and
 0.373 mW at SS (100 C) against 0.248 mW by the project's own count, because
 22.5% of its cells are SLVT against 13.9%.
 
+130 um derivative
+=================
+
+Release 3.0 is the detector for a slot of 130.0 um from north to south and at
+most 720 um long, between the same neighbours, at 1.0 GHz and with release
+1.3's function. It is its own pair of levels: the derivative's tile
+(``build/mlsd_tile_h130``, 56.916 x 124.46 um) and the derivative's top
+(``build/mlsd_top_h130``, 708.102 x 129.87 um), whose eight tiles are all the
+derivative's tile. Neither level is ever mixed with another release's: the
+top's tree is balanced to this tile's insertion, and the tile's hop hold
+budget (46 ps) follows from this top's tree. The tile keeps release 1.2's
+ports and the edge, layer and order of every pin, spread over its taller
+edges. Modes, resets, the ring, the port budgets and the views are those of
+the 1.0 GHz grade.
+
+==================================  =====  ==================================
+Pins of the derivative              Edge   Position (um)
+==================================  =====  ==================================
+``tap_data[63:0]``                  south  x 2.2 to 203.8, interleaved with
+                                           the sample pins
+``tap_valid``, ``tap_word[1:0]``    south  x 50.0 to 50.4
+``smp_valid``                       south  x 69.0
+``smp_data[63:0]``                  south  x 87.6 to 137.1
+``dec_data[15:0]``, ``dec_valid``   north  x 5.2 to 8.5
+``clk``                             north  x 354.1
+``scan_in[19:0]``                   west   y 2.2 to 127.5
+``scan_out[19:0]``                  west   y 64.6 to 127.4
+``ring_clk``, ``ring_in``,          west   y 58.8 to 61.5
+``ring_out``, ``ring_rst_n``,
+``ring_upd``, ``ring_en``
+``scan_en``                         west   y 66.7
+``rst_n``                           west   y 107.6
+==================================  =====  ==================================
+
+The supply pins are M9 straps every 43.2 um, as in release 1.0, and the drop
+analysis feeds each rail at a 16 um pad on every M9 strap in three rows,
+centred at y 21.6, 64.9 and 108.2 um. The chip's bumps must land on the M9
+straps in those rows, or the chip must repeat the analysis with its own bumps.
+
+========================================  ======================  =================
+Figure, sign-off                          Release 1.3 (tile 1.2)  Derivative
+========================================  ======================  =================
+mean clock arrival at the top's           473.9 / 348.2 /         419.6 / 301.9 /
+registers, SS / TT / FF (ps)              275.4                   234.6
+mean clock arrival at the tile's          197.0 / 142.1 /         213.1 / 155.0 /
+registers from its ``clk`` pin (ps)       112.1                   123.4
+power of the block at TT, workload        208.9 mW                207.5 mW
+power of one tile at TT, workload         10.76 mW                10.63 mW
+static drop, top / tile                   1.40% / 0.31%           1.49% / 0.25%
+========================================  ======================  =================
+
+The port budgets of Port budgets count from the derivative's own mean clock
+arrival. Its Liberty views are the only valid timing of the derivative.
+
+The top's groups of spare cells stand west of tile 0 and are placed after
+repair, each where it reaches the most cells (130 um derivative, Spare cells,
+in *bardiglio-mlsd detector specification*). There are 37, named
+``spare_g00`` to ``spare_g36`` in the order of placement, and every cell of
+the top region lies within 18.5 um of one, several of them inside the
+memories' pin channels. The corridor's clock buffers and the east margin's tie
+cells carry no group, so a change there takes a spare from tile 0's side of
+the top region or a new cell. The tile has 21 groups on a 3 by 7 grid, every
+cell within 11.1 um of one. ``make handoff`` writes the derivative's views into
+``build/handoff/mlsd_tile_h130`` and ``build/handoff/mlsd_top_h130`` and reads
+them back.
+
 Changes after release
 =====================
 

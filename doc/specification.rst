@@ -915,6 +915,106 @@ Reset, counted in              Must clear (cycles)                             N
 A low time must meet both rows of its reset. The ``clk`` part of ``rst_n`` is
 more than three times what it must clear.
 
+130 um derivative
+=================
+
+A second chip has a slot of 130.0 um from north to south and at most 720 um
+long for the detector, between the same neighbours: the equalizer on the south
+edge and the FEC decoder on the north. The derivative (release 3.0) lays out
+both levels anew for that slot, at 1.0 GHz and with release 1.3's function,
+from unchanged RTL. Samples and tap writes enter on the south edge and
+decisions leave on the north, within the top region's span at the west end,
+and the ring and scan are on the west edge. Every other target of this
+specification holds, and the derivative is its own tile and top pair.
+
+Outline
+-------
+
+The strip is 481 rows of 0.27 um, 129.87 um high. Under the 5.4 um corridor
+the tile takes 124.46 um, and its core, with the 1.08 um margins, 452 rows or
+122.04 um. The tile's cells take 3,873.5 um² once every flop is its scan twin,
+as in release 1.0, so 58% needs 6,678 um² of core, 1,014 sites of 0.054 um. The
+first placement gave a core of 54.756 x 122.04 um at 60.3% after placement and
+a die of 56.916 x 124.46 um (7,083.8 um²), and these sites are fixed.
+
+The top region must hold the SRAM rows along both long edges. Its width by
+area at 52% is (2,576.3 + 10,705.3) um² / 0.52 / 129.87 um = 196.7 um, where
+2,576.3 um² are release 1.3's top cells with scan. Its width by memory rows is
+the west margin (8.64 um), the longer row's span, the east margin (10.8 um) and
+the bus column (4.32 um). The south row spans 180.05 um and the north row
+163.5 um (Floorplan below), so the rows need 203.81 um, which binds. The region
+is 203.85 um on the site grid, and its starting utilization is 50.2%, inside
+the floorplan check's 3 points around 52%.
+
+=============  =====================  ============  ================================
+Level          Die (um)               Area (um²)    Set by
+=============  =====================  ============  ================================
+``mlsd_tile``  56.916 x 124.46        7,083.8       58% starting utilization
+``mlsd_top``   708.102 x 129.87       91,961        top region by its memory rows
+=============  =====================  ============  ================================
+
+The strip is the region, eight tiles with a 5.4 um channel west of each (each
+channel widened to the routing grid, 5.436 um), and the 5.4 um east margin. At
+5.45 to 1 it fits the slot with 11.9 um to spare, and both levels are under
+their outline goals (7,150 and 93,600 um²).
+
+Floorplan
+---------
+
+The SRAMs stand in two rows, R0 or MY, in pairs facing a 10 um pin channel, as
+in release 1.0. The tap ring and the sample banks stay at the west end of the
+south row, near ``smp_*`` and ``tap_*``, and the reorder banks at the west end
+of the north row, near ``dec_*``. The two reorder banks are stacked one above
+the other, 2.16 um apart, so that they take one place of the north row.
+
+=====  ==================================================  ==========  ==============
+Row    Places, west to east                                Span (um)   Locked draw
+=====  ==================================================  ==========  ==============
+south  tap ring and sample bank 0, sample banks 1 and 2,   180.05      34 mW
+       sample bank 3 and decision 0, decision 1
+north  reorder banks (stacked) and decision 2, decisions   163.5       36 mW
+       3 and 4, decisions 5 and 6, decision 7
+=====  ==================================================  ==========  ==============
+
+A south row of the tap ring, the four sample banks and three decision memories
+would span 196.8 um and need a region of 220.5 um, so the strip would be about
+724.8 um long and 94,130 um², over both the slot and the area goal. The split above balances the
+locked SRAM draw between the rows. The middle band is 37.7 um high where the
+tap ring (46.8 um) faces the reorder stack (45.36 um), and 45.8 um where
+decision memories face each other.
+
+The clock tree, the corridor, the bus column and the tile row are built by
+query as in release 1.0: ``clk`` enters at the middle of the north edge
+(354.1 um), the trunk and the tile tree run in the corridor, and the bus
+column stands beside tile 0's west edge. The supply grid is release 1.0's on
+M1 to M9, fed at bump sites in three rows 43.3 um apart (21.6, 64.9 and
+108.2 um) on every M9 strap.
+
+Tile input hold
+---------------
+
+The hop hold budget is derived again for the shorter strip. The neighbour skew
+(20 ps), the hold uncertainty (8 ps, in the constraints) and the flat term
+(6 ps) are unchanged. The tree below the first split is shorter: in release
+1.0's top the tile clock pins arrive 259.8 to 267.8 ps below the trunk buffer
+at SS, and in the derivative's top 200.4 to 204.1 ps (``make top-tree-split``,
+``make top-h130-tree-split``). Its 10% of OCV is 20 ps, so the tile's input hold
+budget is 20 + 20 + 6 = 46 ps in place of 51 ps. The scan inputs carry none,
+as in the 1.1 GHz grade, because they come from top ports and never from a
+neighbour.
+
+Spare cells
+-----------
+
+The tile has 21 groups on a 3 by 7 grid over its core. The top region's
+memory pin channels collect hold and repair buffers next to the SRAM pins,
+up to 42 um from the middle band, which a grid of groups at the logic's
+centres left 42 um from a group. The derivative's top therefore places its
+groups after repair, each where it reaches the most cells not yet within
+reach, and a further group at any cell still out of reach, until every cell
+of the top region is within 20 um of a group. The corridor's clock buffers
+and the east margin's tie cells carry no group.
+
 Changes after release
 =====================
 
@@ -932,6 +1032,8 @@ Release  Change
 1.3      ``dec_data`` at 0 while ``dec_valid`` is low
 2.0      the 1.1 GHz grade, a new layout of both levels
          (Clocks and modes, 1.1 GHz grade)
+3.0      the 130 um derivative, a new layout of both levels
+         (130 um derivative)
 =======  =================================================
 
 Gray-coded decisions

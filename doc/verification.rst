@@ -608,3 +608,46 @@ new clean clone of 040294e, on a machine running nothing else, took 981 s
 (16.4 min) and ended with ``checks: 21 passed, 0 failed``; the grade's two
 targets took 26 s and 76 s of it and the top's bench 381 s. CI therefore keeps
 release 1.0's tile targets beside the grade's.
+
+130 um derivative
+=================
+
+The derivative (release 3.0) has release 1.3's function and no RTL change, so
+its benches are release 1.3's top bench, in the patched copy in
+``build/mlsd_top_r13/src``, and the tile's bench of ``designs/mlsd_tile.json``.
+``tb/``, ``model/``, ``tests/cases/`` and the two patches are unchanged. Its
+top netlist before layout is release 1.3's synthesis, and its tile's is
+release 1.0's, so both proofs of the layout compare against the same
+references as those releases.
+
+Each configuration carries faults as the released ones do. The tile's are the
+two faults of the recursion, which its bench must find, and ``w_smp_data[0]``
+moved by 0.54 um past its neighbours, which the frozen check of pin order
+against release 1.2's tile must find. The top's are release 1.3's three faults
+of its units through the rebuilt copy and release 1.2's layout in place of
+the derivative's, which the equivalence must find. The top has no frozen
+check, since its outline and pins are new.
+
+The project's checks of the derivative (``H13_CHECK_PARTS`` in
+``flow/top_h130/checks.mk``, run by ``make signoff``):
+
+* floorplan and scan of the top with the slot's outline (at most 130.0 um
+  high and 720 um long), and of the tile's placement,
+* spare reach over the top region, every cell within 20 um of a group,
+* flat timing through all eight tiles in both modes at SS and FF, skew over
+  every register, neighbouring tile clock pins and the hop column, the
+  ``scan_en`` window, the SLVT share at both levels and the hop nets,
+* the platform's deck on a window around each memory's pin column,
+* the two-step proof against release 1.3's RTL, with release 1.2's netlist as
+  its NOT-EQUIVALENT case,
+* scan shift through all 20 chains and the four-state reset of both levels,
+* hold cells and spare reach of the tile, the gap that sets its hold margin,
+  and the pin order of its LEF against release 1.2's.
+
+Checks written for the derivative and seen to fail on a bad input: the slot
+outline on the top's placement drawn 725 um long
+(``make top-h130-check-floorplan-case``), the spare reach on release 1.0's top,
+which has no groups (``make top-h130-check-spares-case``), and the pin order
+on a copy of the tile's LEF with ``w_smp_data[0]`` moved 1 um north
+(``make check-pin-order-h130-case``). ``make top-h130-tree-split`` measures the
+tree below the first split and judges nothing.

@@ -95,4 +95,9 @@ release_2_0.rst    mlsd_top   release, 1.2    +17.8     0         +5.2       0  
 release_2_0.rst    mlsd_top   release, 1.3    +17.8     0         +5.2       0         0      90,132
 release_2_0.rst    mlsd_tile  release, 2.0    +18.5     0         +12.7      0         0      7,061
 release_2_0.rst    mlsd_top   release, 2.0    +70.6     0         +7.3       0         0      90,132
+tile_h130.rst      mlsd_tile  sign-off, 1     +30.0     0         +6.9       0         0      7,084
+tile_h130.rst      mlsd_tile  sign-off, 2     +32.7     0         +10.9      0         0      7,084
+top_h130.rst       mlsd_top   route, 1        +63.9     0         +5.8       none      1      91,961
+top_h130.rst       mlsd_top   final, 6        +103.3    0         +6.2       none      0      91,961
+top_h130.rst       mlsd_top   sign-off, 6     +112.7    0         +6.0       0         0      91,961
 =================  =========  ==============  ========  ========  =========  ========  =====  ==========

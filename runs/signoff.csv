@@ -23,6 +23,18 @@ mlsd_tile_g11,setup_slack_ns,0.018464
 mlsd_tile_g11,synth_cells,24825
 mlsd_tile_g11,timed_endpoints,19372
 mlsd_tile_g11,wire_length_um,147279
+mlsd_tile_h130,cell_area_um2,4144.86
+mlsd_tile_h130,core_area_um2,6682.42
+mlsd_tile_h130,die_area_um2,7083.77
+mlsd_tile_h130,excepted_endpoints,0
+mlsd_tile_h130,exceptions,2
+mlsd_tile_h130,hold_slack_ns,0.010894
+mlsd_tile_h130,period_ns,1
+mlsd_tile_h130,power_mw,10.6259
+mlsd_tile_h130,setup_slack_ns,0.03273
+mlsd_tile_h130,synth_cells,23565
+mlsd_tile_h130,timed_endpoints,19372
+mlsd_tile_h130,wire_length_um,138416
 mlsd_tile_r12,cell_area_um2,4153.01
 mlsd_tile_r12,core_area_um2,6681.26
 mlsd_tile_r12,die_area_um2,7060.56
@@ -83,6 +95,22 @@ mlsd_top_g11,setup_slack_ns,0.07056
 mlsd_top_g11,synth_cells,15170
 mlsd_top_g11,timed_endpoints,24060
 mlsd_top_g11,wire_length_um,252154
+mlsd_top_h130,bench_steady_end_ns,4236
+mlsd_top_h130,bench_steady_start_ns,3212
+mlsd_top_h130,bench_symbols_per_cycle,6
+mlsd_top_h130,cell_area_um2,3273.01
+mlsd_top_h130,core_area_um2,91961.2
+mlsd_top_h130,die_area_um2,91961.2
+mlsd_top_h130,excepted_endpoints,176
+mlsd_top_h130,exceptions,8
+mlsd_top_h130,hold_slack_ns,0.006001
+mlsd_top_h130,max_delays_ns,1
+mlsd_top_h130,period_ns,1
+mlsd_top_h130,power_mw,207.515
+mlsd_top_h130,setup_slack_ns,0.112703
+mlsd_top_h130,synth_cells,15249
+mlsd_top_h130,timed_endpoints,24060
+mlsd_top_h130,wire_length_um,233484
 mlsd_top_r12,bench_steady_end_ns,4236
 mlsd_top_r12,bench_steady_start_ns,3212
 mlsd_top_r12,bench_symbols_per_cycle,6
