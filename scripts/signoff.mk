@@ -35,8 +35,9 @@ own-checks: signoff-top
 eco-own-checks: signoff-eco own-checks
 	scripts/run_checks.sh $(ECO_CHECK_PARTS) eco-equiv eco-equiv-case eco-handoff-readback
 
-# release 1.2: the tile, then the top that reads the tile's run
-signoff-tile-r12: tile-r12-final tile-r12-views
+# release 1.2: the tile, whose frozen check starts from release 1.0's layout, then the top
+# that reads the tile's run
+signoff-tile-r12: tile-r12-final tile-r12-views tile-final
 	signoff run signoff/mlsd_tile_r12.toml
 
 signoff-top-r12: signoff-tile-r12 top-r12-final eco-synth
@@ -57,8 +58,9 @@ r13-own-checks: signoff-top-r13 r12-own-checks
 	  scan-sim-top-r13 xsim-top-r13 check-lef-r13 mask-list-r13 mask-list-case r13-bench-case-rtl \
 	  r13-bench-case-netlist r13-handoff-readback
 
-# the 1.1 GHz grade: the tile, then the top that reads the tile's run
-signoff-tile-g11: tile-g11-final tile-g11-views
+# the 1.1 GHz grade: the tile, whose frozen check starts from release 1.2's layout, then the
+# top that reads the tile's run
+signoff-tile-g11: tile-g11-final tile-g11-views tile-r12-final
 	signoff run signoff/mlsd_tile_g11.toml
 
 # release 1.3's layout is the start of the grade's frozen check, release 1.2's the failing
