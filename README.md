@@ -15,9 +15,12 @@ of 708.102 x 129.87 um.
 
 ## Status
 
-This is release 3.0, the 130 um derivative
-([runs/tile_h130.rst](runs/tile_h130.rst), [runs/top_h130.rst](runs/top_h130.rst)).
-It is release 1.3's function at 1.0 GHz (Gray-coded decisions, and `dec_data`
+This is release 3.0, the 130 um derivative, commit 432016c
+([runs/release_3_0.rst](runs/release_3_0.rst), [runs/tile_h130.rst](runs/tile_h130.rst),
+[runs/top_h130.rst](runs/top_h130.rst)). Its clean `make signoff` on a fresh
+checkout ended with `SIGNOFF PASS` for all ten configurations of the six
+releases and 122 project checks passed. The `signoff run --release` runs of
+the ten configurations are recorded in the release record as they end. It is release 1.3's function at 1.0 GHz (Gray-coded decisions, and `dec_data`
 at 0 while `dec_valid` is low), laid out anew for a second chip's slot of
 130.0 um from north to south and at most 720 um long, between the same
 neighbours. Both levels are new layouts from unchanged RTL: the tile is
@@ -30,10 +33,11 @@ is its own tile and top pair and is never mixed with another release's tile
 as before: the 1.0 GHz grade stays release 1.3 (commit 52f1185) and the
 1.1 GHz grade release 2.0 (commit 040294e).
 
-The figures of the derivative below come from the development build's
-sign-off of `signoff/mlsd_tile_h130.toml` and `signoff/mlsd_top_h130.toml`
-(`--record`, SIGNOFF PASS for both, rows in `runs/signoff.csv`) and from the
-project's checks on the same layouts. Those of the 1.0 GHz grade come from the
+The figures of the derivative below come from the clean run of release 3.0
+(commit 432016c: its sign-off of `signoff/mlsd_tile_h130.toml` and
+`signoff/mlsd_top_h130.toml` and the project's checks in the same run), which
+built the layouts of the derivative's run records byte for byte and gave the
+same figures. Those of the 1.0 GHz grade come from the
 clean run of release 1.3 ([runs/release_1_3.rst](runs/release_1_3.rst)) and
 those of the 1.1 GHz grade from the clean run of release 2.0
 ([runs/release_2_0.rst](runs/release_2_0.rst)). Figures that involve the SRAMs
