@@ -651,3 +651,10 @@ which has no groups (``make top-h130-check-spares-case``), and the pin order
 on a copy of the tile's LEF with ``w_smp_data[0]`` moved 1 um north
 (``make check-pin-order-h130-case``). ``make top-h130-tree-split`` measures the
 tree below the first split and judges nothing.
+
+``make ci`` adds the derivative's tile through global placement with its early
+sign-off. On a clean clone of the release commit 432016c with an empty
+``HOME``, on a machine running nothing else, ``.ci/run`` took 1,034 s
+(17.2 min) and ended with ``checks: 23 passed, 0 failed``; the derivative's
+two targets took 8 s and 59 s of it and the top's bench 368 s. A run beside
+three release runs of tops took 2,917 s with the same result.

@@ -100,4 +100,8 @@ tile_h130.rst      mlsd_tile  sign-off, 2     +32.7     0         +10.9      0  
 top_h130.rst       mlsd_top   route, 1        +63.9     0         +5.8       none      1      91,961
 top_h130.rst       mlsd_top   final, 6        +103.3    0         +6.2       none      0      91,961
 top_h130.rst       mlsd_top   sign-off, 6     +112.7    0         +6.0       0         0      91,961
+release_3_0.rst    mlsd_tile  sign-off, 3.0   +32.7     0         +10.9      0         0      7,084
+release_3_0.rst    mlsd_top   sign-off, 3.0   +112.7    0         +6.0       0         0      91,961
+release_3_0.rst    mlsd_tile  release, 3.0    +32.7     0         +10.9      0         0      7,084
+release_3_0.rst    mlsd_top   release, 3.0    +112.7    0         +6.0       0         0      91,961
 =================  =========  ==============  ========  ========  =========  ========  =====  ==========

@@ -73,24 +73,51 @@ Release runs
 ============
 
 ``signoff run signoff/NAME.toml --release --out build/signoff_release/NAME``
-runs on the same clone, one at a time beside the clean run and at most three
-after it. Those ended so far, each with ``release`` true and nothing not run,
-and every figure of its ``report.json`` equal to the clean run's sign-off of
-the same configuration save ``rtl_simulation_s``::
+ran on the same clone for each of the ten configurations, one at a time
+beside the clean run and at most three after it, from 18:12:41 to 21:50:50.
+Each report has ``release`` true and nothing not run::
 
     SIGNOFF PASS mlsd_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
     SIGNOFF PASS mlsd_tile_r12: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
     SIGNOFF PASS mlsd_tile_g11: 30 passed; not applicable: macros, antenna, rebuilt, levels
     SIGNOFF PASS mlsd_tile_h130: 30 passed; not applicable: macros, antenna, rebuilt, levels
+    SIGNOFF PASS mlsd_top: 32 passed; not applicable: frozen, antenna
+    SIGNOFF PASS mlsd_top_eco: 33 passed; not applicable: antenna
+    SIGNOFF PASS mlsd_top_r12: 33 passed; not applicable: antenna
+    SIGNOFF PASS mlsd_top_r13: 33 passed; not applicable: antenna
+    SIGNOFF PASS mlsd_top_g11: 33 passed; not applicable: antenna
+    SIGNOFF PASS mlsd_top_h130: 32 passed; not applicable: frozen, antenna
 
-The release runs of the six tops were still running when this record was
-written. Release runs of the grade's and the derivative's tiles beside the
-clean run were ended twice by the kernel for want of memory (exit 137) and
-run again once it had room.
+==============  ==========  ==========  ========
+Configuration   Start       End         Seconds
+==============  ==========  ==========  ========
+mlsd_tile       18:12:41    18:21:34    533
+mlsd_tile_r12   18:21:46    18:35:11    805
+mlsd_tile_g11   19:09:40    19:27:43    1,083
+mlsd_tile_h130  20:14:19    20:32:18    1,079
+mlsd_top        20:14:24    21:01:16    2,812
+mlsd_top_eco    20:14:29    21:01:47    2,838
+mlsd_top_r12    20:32:21    21:17:15    2,694
+mlsd_top_r13    21:01:30    21:45:18    2,628
+mlsd_top_g11    21:01:50    21:45:43    2,633
+mlsd_top_h130   21:17:26    21:50:50    2,004
+==============  ==========  ==========  ========
+
+Every figure of each release run's ``report.json`` equals the clean run's
+sign-off of the same configuration, save the RTL simulation's run time
+(``rtl_simulation_s``). Earlier release runs of the grade's tile (18:35) and
+the derivative's tile (18:37 and 19:27), beside the clean run, were ended by
+the kernel for want of memory (exit 137) and gave no verdict; they were run
+again as above. The clean run's sign-offs were given priority over them.
 
 CI
 ==
 
-``.ci/run`` on a clean clone of commit 432016c with an empty ``HOME`` started
-at 20:21:55, after the clean run, beside the release runs, and was still
-running when this record was written.
+``.ci/run`` on a clean clone of commit 432016c with an empty ``HOME``, from
+21:50:50 to 22:08:04 with nothing else running, took 1,034 s (17.2 min) and
+ended with ``checks: 23 passed, 0 failed``. The top's bench took 368 s of it,
+the derivative's tile through global placement 8 s and its early sign-off
+59 s. A first run on another clean clone of 432016c, from 20:21:55 to
+21:10:32 beside three release runs of tops, took 2,917 s with the same 23
+checks passed (the top's bench 1,084 s, the derivative's targets 25 s and
+157 s).

@@ -19,8 +19,8 @@ This is release 3.0, the 130 um derivative, commit 432016c
 ([runs/release_3_0.rst](runs/release_3_0.rst), [runs/tile_h130.rst](runs/tile_h130.rst),
 [runs/top_h130.rst](runs/top_h130.rst)). Its clean `make signoff` on a fresh
 checkout ended with `SIGNOFF PASS` for all ten configurations of the six
-releases and 122 project checks passed. The `signoff run --release` runs of
-the ten configurations are recorded in the release record as they end. It is release 1.3's function at 1.0 GHz (Gray-coded decisions, and `dec_data`
+releases and 122 project checks passed, and `signoff run --release` passed on
+every configuration. It is release 1.3's function at 1.0 GHz (Gray-coded decisions, and `dec_data`
 at 0 while `dec_valid` is low), laid out anew for a second chip's slot of
 130.0 um from north to south and at most 720 um long, between the same
 neighbours. Both levels are new layouts from unchanged RTL: the tile is
