@@ -16,7 +16,10 @@ release 1.2's tile and release 1.3's top timed at 909 ps (run record "1.1 GHz
 grade: release 1.2's tile and release 1.3's top at 909 ps"). Rows H1 to H3
 concern the 130 um derivative: H1 came from deriving its outline, H2 from the
 spare reach check on its first top layout, and H3 from deriving the tile's hop
-hold budget again for the shorter strip.
+hold budget again for the shorter strip. Rows P1 to P6 come from a review of
+release 2.1's plan (Ring stage clock gates) by one reviewer who was given only
+the specification's requirements and that plan, before the plan was laid out;
+P1's fix was found by the layouts that its case predicted.
 
 Bench runs are named as ``mlsd_top bench, run test=NAME``. The state gives the
 result of the covering run in the whole sign-off runs and project checks named
@@ -286,3 +289,78 @@ in the README.
        Tile input hold).
      - flat hold through the eight derivative tiles at FF and SS
      - flat hold +6.2 ps at FF, +24.9 ps at SS
+   * - P1
+     - A clock gate in front of each ring stage's data registers adds its
+       delay to those registers' clock paths, and the tree balances all
+       registers to the latest, so the tile's clock arrives later. The top's
+       hop column is balanced to release 2.0's tile; a tile 15 ps later puts
+       the column over 20 ps from tile 0, and the flat setup through the
+       eight tiles loses what the tile's own sign-off shows.
+     - serious
+     - The gates are sized to ``ICGx4`` before the tree is built, so that the
+       tile's clock arrives within 5 ps of release 2.0's (Ring stage clock
+       gates). A first layout with ``ICGx1`` gates and threshold swaps to
+       15 ps had the hop column 31.6 ps from tile 0 at SS and flat setup at
+       -2.8 ps (run record *Tile of release 2.1*).
+     - ``make top-r21-check-skew-SS``, ``-FF`` and
+       ``top-r21-check-flat-func_SS`` on release 2.0's top with the new tile
+     - hop column 9.1 ps (SS) and 11.4 ps (FF) from tile 0; flat setup
+       +13.3 ps
+   * - P2
+     - Each gate's enable is the valid bit of the stage before, so the enable
+       is a timed path into the gate's latch, which closes half a period
+       earlier than a register's D would; a stage whose valid bit comes from
+       deep logic would lose its budget.
+     - minor
+     - The enables of the levels, energies and add-compare-select are the
+       ``valid`` register of the stage before, ORed with ``rst`` and, for the
+       histories, ``clear``. The field stage's is its next ``valid`` bit, a
+       start or a valid step below the last, one 8-bit compare. None passes
+       through a stage's arithmetic.
+     - the tile's sign-off (timing, setup at SS on the gates' enable pins)
+     - setup func SS of the tile met (figure in the run record)
+   * - P3
+     - A gated register keeps a value that release 2.0 overwrote. A slot that
+       starts after an empty ring slot reads the survivor history, the path
+       metrics and the last decisions of the stage before; if any of them is
+       read as held, the new slot starts from stale state.
+     - serious
+     - The history registers have their own gate, which also opens on
+       ``clear``, so a starting slot reads zeros as before. The field stage
+       replaces the metrics and decisions by 0 on ``start`` at its input, so
+       they are not read at a start (Ring stage clock gates).
+     - ``make r21-lockstep`` (the tile's bench on release 2.0's RTL and on
+       the patched copy, every port compared at every clock edge on five
+       runs) and its failing case ``make r21-lockstep-case`` (the history
+       gate without ``clear`` differs at cycle 61 of the channel run)
+     - no port differs on any run; the case is found
+   * - P4
+     - The gated registers no longer match release 1.0's cycle by cycle, so
+       the RTL cannot be proved against release 1.0's by register
+       correspondence.
+     - minor
+     - No such proof is made. The tile's locked bench, the port lockstep of
+       P3 and the sign-off's proof of the netlist against the patched RTL
+       stand for it, as the specification says.
+     - the tile's bench and mutants in the tile's sign-off; ``make
+       r21-lockstep``; the sign-off's equivalence
+     - pass
+   * - P5
+     - In shift mode a closed gate would stop the scan chain through the
+       stage's registers.
+     - serious
+     - ``scan_en`` is taken to the four stages, and each gate passes the
+       clock while it is high, as every other gate of the tile.
+     - ``make scan-sim-tile-r21`` and ``scan-sim-top-r21`` (shift through
+       every chain of the netlists), the sign-off's scan checks
+     - pass
+   * - P6
+     - The saving depends on how often the ring is empty; at the full rate of
+       6 symbols per cycle every slot is busy and the gates save nothing, so
+       the bound holds on the workload and not at every traffic.
+     - minor
+     - The specification states the occupancy of the tile's and the top's
+       workloads and that the full rate saves nothing; the power bound is
+       judged on the workload, as for every release.
+     - the tile's and the top's sign-off (power on the workload at TT)
+     - figures in the run record *Tile of release 2.1*

@@ -1034,6 +1034,8 @@ Release  Change
          (Clocks and modes, 1.1 GHz grade)
 3.0      the 130 um derivative, a new layout of both levels
          (130 um derivative)
+2.1      the 1.1 GHz grade's tile with gated ring stages
+         (Ring stage clock gates)
 =======  =================================================
 
 Gray-coded decisions
@@ -1082,3 +1084,95 @@ every cycle once the power-up reset has acted. The reference model, the golden
 package and the cases are unchanged, because no valid word changes. The top of
 release 1.3 is release 1.2's routed top changed in metal alone, on the tile of
 release 1.2.
+
+Ring stage clock gates
+----------------------
+
+Release 2.1 brings the 1.1 GHz grade's tile back to release 1.2's energy per
+decided symbol. Its ports, their timing, the decisions on every lane and the
+tile's outline and pins are those of release 2.0, so it replaces release 2.0's
+tile in the grade's top.
+
+The recursion (Tile) is a ring of four register stages, the field sums
+(``u_field``), the levels (``u_level``), the energies (``u_energy``) and
+add-compare-select (``u_acs``), each with a ``valid`` bit for the slot that it
+holds. A stage whose input carries no step still loads the data of the
+previous stage, which is then worked through the sums, squares and compares
+of the next stage as if it were a step. On the tile's power workload the ring
+holds a step in 56% of the stage cycles, and its data registers load a new
+value in 91%.
+
+From release 2.1, the data registers of each ring stage are clocked through
+a clock gate (Test) that opens only when the stage takes a step, so five gates
+are added. The ``valid`` bits stay on the free clock, so the ring's control is
+unchanged.
+
+==========  ==========================================  =========
+Stage       Gate enable (each also takes ``rst``)        Registers
+==========  ==========================================  =========
+field sums  the stage's ``next_valid``: a start, or a        410
+            valid step below 255
+levels      ``u_field.valid``                                418
+energies    ``u_level.valid``                                370
+ACS data    ``u_energy.valid``                                66
+ACS history ``u_energy.valid`` or ``clear``                   64
+==========  ==========================================  =========
+
+A stage's data is read downstream only while its ``valid`` bit is high, and
+out of reset that bit is set exactly when its data registers were loaded, so a
+held value is never taken for a step. During reset the gates are open and the
+``valid`` bits are cleared. The one value read without a valid step is the
+survivor history that ``clear`` sets to 0 for a slot about to start, which the
+field stage reads at that start. The history registers therefore keep their
+own gate, which also opens on ``clear``. The path metrics and the last
+decisions are not read at a start, because the field stage replaces them by 0
+on ``start`` at its input. The own decision lane (``lane_last``, ``lane_best``,
+``lane_bits``) is masked by ``u_acs.valid`` as before.
+
+The saving depends on how often the ring is empty. On the tile's power workload
+a stage holds a step in 56% of the cycles, and in the top's workload each tile's
+in 35 to 39%. With every slot busy, as at the full rate of 6 symbols per cycle,
+the gates stay open and save nothing. Every gate is sized to ``ICGx4`` in the
+layout, so that the tile's mean clock arrival stays within 5 ps of release
+2.0's, to which the top's hop column is balanced.
+
+The gates hold values that release 2.0 overwrote in cycles without a step, so
+the registers of the four stages no longer match release 1.0's cycle by cycle,
+and the RTL is not proved against release 1.0's by register correspondence.
+The tile's testbench, whose checks look at the ports alone, and the sign-off's
+proof of the netlist against the patched RTL stand for it. The change is
+``eco/ring_gates.patch``, applied to a copy of the tile's RTL. The testbench,
+model and cases are unchanged.
+
+Power budget of the 1.1 GHz grade
+---------------------------------
+
+The grade's tile draws at most 11.8 mW on the tile's power workload at TT,
+which is release 1.2's energy per decided symbol (10.757 mW at 6 Gsymbol/s,
+0.298 pJ) at 6.6 Gsymbol/s. Its units have these budgets, which are release
+1.2's power by unit times 1.1, rounded, with the hop registers at release
+2.0's figure, since the hold cells that 909 ps needs at the hops stay, and the
+field sums and levels trimmed so that the budgets sum to the bound. Power is
+the sign-off's per-instance power, each cell counted in the unit of its
+instance name; the clock tree and the hold cells are counted in the unit of
+the registers that they serve.
+
+========================================  ======
+Unit                                      Budget
+========================================  ======
+samples                                   0.50
+taps                                      0.31
+schedule                                  0.08
+field sums (``u_field``)                  2.33
+levels (``u_level``)                      2.69
+energies (``u_energy``)                   2.80
+add-compare-select (``u_acs``)            1.35
+hop registers                             1.25
+own decision lane                         0.15
+the rest (port logic)                     0.34
+tile                                      11.80
+========================================  ======
+
+The grade's top draws at most 229.7 mW on the top's workload at TT, release
+1.3's 208.88 mW at 1.1 GHz.
+
