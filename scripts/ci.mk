@@ -6,7 +6,8 @@ SIGNOFF_RUNS := $(BUILD)/signoff_runs
 .PHONY: model-test bench-tile bench-top early-tile early-top
 CI_TARGETS := model-test bench-tile bench-top eco-bench tile-place tile-check tile-equiv check-floorplan-tile tile-views \
   early-tile top-place check-floorplan-top check-floorplan-case early-top tile-r12-cts early-tile-r12 bench-tile-r12 \
-  bench-top-r12 bench-top-r13 tile-g11-place early-tile-g11 tile-h130-global early-tile-h130
+  bench-top-r12 bench-top-r13 tile-g11-place early-tile-g11 tile-h130-global early-tile-h130 \
+  r21-bench tile-r21-global early-tile-r21
 
 # reference model and the generated cases
 model-test:
@@ -51,3 +52,8 @@ early-tile-g11: tile-g11-place
 .PHONY: early-tile-h130
 early-tile-h130: tile-h130-global
 	signoff run signoff/mlsd_tile_h130.toml --early $(BUILD)/mlsd_tile_h130/global.def --out $(SIGNOFF_RUNS)/ci_tile_h130_early
+
+# release 2.1: the bench of the patched copy, and its tile through global placement, judged early
+.PHONY: early-tile-r21
+early-tile-r21: tile-r21-global
+	signoff run signoff/mlsd_tile_r21.toml --early $(BUILD)/mlsd_tile_r21/global.def --out $(SIGNOFF_RUNS)/ci_tile_r21_early

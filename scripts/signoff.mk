@@ -8,9 +8,10 @@
 .PHONY: signoff-tile-r12 signoff-top-r12 r12-own-checks signoff-top-r13 r13-own-checks
 .PHONY: signoff-tile-g11 signoff-top-g11 g11-own-checks
 .PHONY: signoff-tile-h130 signoff-top-h130 h130-own-checks
+.PHONY: signoff-tile-r21 signoff-top-r21 r21-own-checks
 
 signoff:
-	$(MAKE) -j3 -k signoff-releases g11-own-checks h130-own-checks
+	$(MAKE) -j3 -k signoff-releases g11-own-checks h130-own-checks r21-own-checks
 
 signoff-releases: own-checks eco-own-checks r12-own-checks r13-own-checks
 
@@ -83,3 +84,16 @@ signoff-top-h130: signoff-tile-h130 top-h130-final r13-sources top-r12-final
 # the failing case of the spare reach
 h130-own-checks: signoff-top-h130 tile-r12-views top-final
 	scripts/run_checks.sh $(H13_CHECK_PARTS) h130-handoff-readback
+
+# release 2.1 of the grade: the tile, whose frozen check starts from release 2.0's layout,
+# then release 2.0's top on it, whose frozen check starts from release 2.0's top and whose
+# proof's failing case is release 1.2's layout
+signoff-tile-r21: tile-r21-final tile-r21-views tile-g11-final
+	signoff run signoff/mlsd_tile_r21.toml
+
+signoff-top-r21: signoff-tile-r21 top-r21-final top-g11-final r13-sources top-r12-final
+	signoff run signoff/mlsd_top_r21.toml
+
+# after release 2.0's checks, whose views and layouts release 2.1's read
+r21-own-checks: signoff-top-r21 g11-own-checks
+	scripts/run_checks.sh $(R21_CHECK_PARTS) tile-r21-leakage r21-handoff-readback
