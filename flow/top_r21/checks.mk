@@ -18,7 +18,7 @@ R21_TOP_CHECK_PARTS := top-r21-check-floorplan $(R21_FLAT_CHECKS) $(R21_SKEW_CHE
 # every check of release 2.1, for the sign-off
 R21_CHECK_PARTS := $(R21_TOP_CHECK_PARTS) top-r21-equiv top-r21-equiv-case scan-sim-tile-r21 xsim-tile-r21 \
   scan-sim-top-r21 xsim-top-r21 tile-r21-check tile-r21-hold-gap check-lef-r21 check-lef-r21-case \
-  r21-lockstep r21-lockstep-case
+  r21-lockstep r21-lockstep-case r21-gate-hold r21-gate-hold-case
 
 .PHONY: top-r21-checks $(R21_CHECK_PARTS)
 top-r21-checks: $(R21_TOP_CHECK_PARTS)
