@@ -47,6 +47,18 @@ mlsd_tile_r12,setup_slack_ns,0.034766
 mlsd_tile_r12,synth_cells,23565
 mlsd_tile_r12,timed_endpoints,19372
 mlsd_tile_r12,wire_length_um,142979
+mlsd_tile_r21,cell_area_um2,4193.12
+mlsd_tile_r21,core_area_um2,6681.26
+mlsd_tile_r21,die_area_um2,7060.56
+mlsd_tile_r21,excepted_endpoints,0
+mlsd_tile_r21,exceptions,2
+mlsd_tile_r21,hold_slack_ns,0.010674
+mlsd_tile_r21,period_ns,0.909
+mlsd_tile_r21,power_mw,8.17831
+mlsd_tile_r21,setup_slack_ns,0.028823
+mlsd_tile_r21,synth_cells,23890
+mlsd_tile_r21,timed_endpoints,19382
+mlsd_tile_r21,wire_length_um,146144
 mlsd_top,bench_steady_end_ns,4236
 mlsd_top,bench_steady_start_ns,3212
 mlsd_top,bench_symbols_per_cycle,6

@@ -1,5 +1,7 @@
 # The top of release 2.1 (the 1.1 GHz grade, power recovery): release 2.0's routed top,
-# unchanged, on release 2.1's tile
+# unchanged, on release 2.1's tile. It has no [frozen] table: its final DEF is release 2.0's
+# byte for byte, and the sign-off refuses a start equal to the final layout ("frozen.start
+# is the final layout itself"), so make top-r21-unchanged compares the two instead.
 include = ["signoff/mlsd_top_g11.limits.toml", "signoff/mlsd_top_bumps.toml"]
 design = "build/mlsd_top_r13/src/design.json"
 patience = 3
@@ -121,22 +123,11 @@ build = "cp build/mlsd_top_r12/final/mlsd_top.def build/mlsd_top_r21/final/mlsd_
 needs = ["build/mlsd_top_r12/final/mlsd_top.def"]
 fails = "equiv"
 
-# a pin moved off the pin plan must fail the frozen pins
-[[fault]]
-name = "pin_moved"
-build = "python3 eco/def_eco.py move-pin build/mlsd_top_r21/final/mlsd_top.def dec_data[0] 540"
-fails = "frozen"
-
 # the workload at the grade's period
 [power]
 workload = "test=workload +period_ns=0.909"
 
 # release 2.0's top stands unchanged: every placement, wire and pin
-[frozen]
-start = "build/mlsd_top_g11/final/mlsd_top.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "routing"]
-reason = "release 2.1 changes the tile alone, and its views let release 2.0's top stand as it was routed"
-
 # release 1.3's 208.88 mW at the workload, at 1.1 GHz
 [[goal]]
 figure = "power_mw"

@@ -18,7 +18,7 @@ R21_TOP_CHECK_PARTS := top-r21-check-floorplan $(R21_FLAT_CHECKS) $(R21_SKEW_CHE
 # every check of release 2.1, for the sign-off
 R21_CHECK_PARTS := $(R21_TOP_CHECK_PARTS) top-r21-equiv top-r21-equiv-case scan-sim-tile-r21 xsim-tile-r21 \
   scan-sim-top-r21 xsim-top-r21 tile-r21-check tile-r21-hold-gap check-lef-r21 check-lef-r21-case \
-  r21-lockstep r21-lockstep-case r21-gate-hold r21-gate-hold-case
+  r21-lockstep r21-lockstep-case r21-gate-hold r21-gate-hold-case top-r21-unchanged top-r21-unchanged-case
 
 .PHONY: top-r21-checks $(R21_CHECK_PARTS)
 top-r21-checks: $(R21_TOP_CHECK_PARTS)
@@ -64,6 +64,32 @@ $(R21_SCAN_ENABLE): top-r21-check-scan-enable-%:
 	@$(call flat_env,$(R21_FINAL_NET),$(R21_FINAL_SPEF)) CHECK_CORNER=$* $(SCAN_ENABLE_WINDOW) \
 	  $(STA) scripts/check_scan_enable.tcl > $(R21_CHECKS)/scan_enable_$*.log 2>&1; status=$$?; \
 	  grep -E '^(pass|FAIL) |^scan_en' $(R21_CHECKS)/scan_enable_$*.log || tail -5 $(R21_CHECKS)/scan_enable_$*.log; exit $$status
+
+# release 2.1's top is release 2.0's: its final DEF, netlist and parasitics equal release
+# 2.0's byte for byte. The sign-off's [frozen] table cannot say so, since it refuses a start
+# equal to the final layout.
+R21_UNCHANGED := $(foreach suffix,.def .v .spef,$(TOP)$(suffix)) bump_sources.toml
+r21_unchanged = status=0; for file in $(R21_UNCHANGED); do \
+    test -f $(1)/$$file || { echo "$$file: missing in $(1)"; status=1; continue; }; \
+    test -f $(G11)/final/$$file || { echo "$$file: missing in $(G11)/final"; status=1; continue; }; \
+    if cmp -s $(G11)/final/$$file $(1)/$$file; then echo "$$file: equal to release 2.0's"; \
+    else echo "$$file: differs from release 2.0's"; status=1; fi; done
+
+.PHONY: top-r21-unchanged top-r21-unchanged-case
+top-r21-unchanged:
+	@$(call r21_unchanged,$(R21)/final); exit $$status
+
+# a copy whose first placed cell is moved by one site must be found
+top-r21-unchanged-case:
+	@rm -rf $(R21_CHECKS)/unchanged_case && mkdir -p $(R21_CHECKS)/unchanged_case
+	@cp $(foreach file,$(R21_UNCHANGED),$(R21)/final/$(file)) $(R21_CHECKS)/unchanged_case/
+	@python3 -c 'import re, sys; path = sys.argv[1]; text = open(path).read(); \
+	  moved = re.sub(r"(\+ PLACED \( )(\d+)", lambda m: m.group(1) + str(int(m.group(2)) + 54), text, count=1); \
+	  sys.exit(1) if moved == text else open(path, "w").write(moved)' $(R21_CHECKS)/unchanged_case/$(TOP).def \
+	  || { echo "$@: no placed cell to move"; exit 1; }
+	@$(call r21_unchanged,$(R21_CHECKS)/unchanged_case); \
+	  if [ $$status -eq 1 ]; then echo "top-r21-unchanged-case: the moved cell was found"; \
+	  else echo "top-r21-unchanged-case: the moved cell was missed"; exit 1; fi
 
 # equivalence of release 2.0's top, which release 2.1 keeps, with the grade's synthesis of
 # the patched copy, as for release 2.0; the tile stays a black box
