@@ -298,8 +298,8 @@ in the README.
        eight tiles loses what the tile's own sign-off shows.
      - serious
      - The gates are sized to ``ICGx4`` before the tree is built, so that the
-       tile's clock arrives within 5 ps of release 2.0's (Ring stage clock
-       gates). A first layout with ``ICGx1`` gates and threshold swaps to
+       tile's clock arrives close to release 2.0's (Ring stage clock gates);
+       the signed-off tile's mean arrival is 5.2 ps earlier at SS. A first layout with ``ICGx1`` gates and threshold swaps to
        15 ps had the hop column 31.6 ps from tile 0 at SS and flat setup at
        -2.8 ps (run record *Tile of release 2.1*).
      - ``make top-r21-check-skew-SS``, ``-FF`` and

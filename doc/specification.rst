@@ -1133,8 +1133,9 @@ The saving depends on how often the ring is empty. On the tile's power workload
 a stage holds a step in 56% of the cycles, and in the top's workload each tile's
 in 35 to 39%. With every slot busy, as at the full rate of 6 symbols per cycle,
 the gates stay open and save nothing. Every gate is sized to ``ICGx4`` in the
-layout, so that the tile's mean clock arrival stays within 5 ps of release
-2.0's, to which the top's hop column is balanced.
+layout, so that the tile's mean clock arrival stays close to release 2.0's,
+to which the top's hop column is balanced; the top's skew limit of 20 ps
+between tile 0's clock pin and the hop column judges the result.
 
 The gates hold values that release 2.0 overwrote in cycles without a step, so
 the registers of the four stages no longer match release 1.0's cycle by cycle,

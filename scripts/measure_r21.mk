@@ -6,7 +6,7 @@
 MEASURE_R21 := $(BUILD)/measure_r21
 MEASURE_R21_SIGNOFF := $(BUILD)/signoff
 MEASURE_R21_VCD := $(MEASURE_R21)/vcd
-MEASURE_R21_TARGETS := measure-r21-units measure-r21-banks measure-r21-slvt measure-r21-closure measure-r21-glitch
+MEASURE_R21_TARGETS := measure-r21-units measure-r21-banks measure-r21-slvt measure-r21-closure measure-r21-glitch measure-r21-loop
 .PHONY: measure-r21 $(MEASURE_R21_TARGETS)
 measure-r21: $(MEASURE_R21_TARGETS)
 $(MEASURE_R21_TARGETS): THREADS = 4
@@ -66,3 +66,11 @@ measure-r21-glitch: measure-r21-banks
 	      || { tail -5 $(MEASURE_R21)/profile_$${t}_$$glitch.log; exit 1; }; done; \
 	  echo "mlsd_tile_$$t"; python3 scripts/power/glitch_share.py $(BUILD)/mlsd_tile_$$t/views/$(TILE).v \
 	    $(MEASURE_R21)/profile_$${t}_0.tsv $(MEASURE_R21)/profile_$${t}_1.tsv; done | tee $(MEASURE_R21)/glitch.txt
+
+# the recursion's four stage slacks and their loop sum on release 2.1's signed-off tile, by
+# release 2.0's measurement; the reference is that sign-off's worst func SS setup slack (ps)
+MEASURE_R21_TILE_REF := 28.8
+.PHONY: measure-r21-loop
+measure-r21-loop:
+	@$(MAKE) -s --no-print-directory measure-g11-tile MEASURE_G11=$(MEASURE_R21)/loop \
+	  MEASURE_G11_TILE_RUN=$(MEASURE_R21_SIGNOFF)/mlsd_tile_r21 MEASURE_G11_TILE_REF=$(MEASURE_R21_TILE_REF)
