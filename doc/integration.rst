@@ -356,6 +356,53 @@ run's power. The grade's tile leaks more, 0.071 mW at TT against 0.043 mW, and
 0.373 mW at SS (100 C) against 0.248 mW by the project's own count, because
 22.5% of its cells are SLVT against 13.9%.
 
+Release 2.1 of the 1.1 GHz grade
+================================
+
+Release 2.1 replaces the grade's tile and keeps its top. The tile
+(``build/mlsd_tile_r21``) holds the data registers of its four ring stages
+through clock gates that open only on a step (*bardiglio-mlsd detector
+specification*, section Ring stage clock gates), and draws 8.18 mW on the
+tile's workload at TT against release 2.0's 12.39 mW. Its ports, pins, pin
+order, outline, obstructions and layers are release 2.0's: its LEF equals
+release 2.0's (``make check-lef-r21``), and its sign-off's frozen check
+against release 2.0's final DEF keeps ports, pins, pin order and outline. Its
+mean clock arrival is 193.1, 140.8 and 112.0 ps at SS, TT and FF, 5.2, 2.9
+and 1.7 ps earlier than release 2.0's, and on release 2.0's top the hop column
+stays within 20 ps of tile 0's clock pin (9.1 ps at SS, 11.4 ps at FF).
+
+The top of release 2.1 (``build/mlsd_top_r21``) is release 2.0's routed top
+unchanged: its final DEF, netlist, parasitics and feed points are release
+2.0's byte for byte (``make top-r21-unchanged``), and only its GDS differs, by
+the tile's layout. A chip that holds release 2.0's pair takes release 2.1's
+tile into the same slots with no change of floorplan, clock tree or routing;
+the top's flat timing through the eight tiles must be run again on the new
+tile's netlist and parasitics, as ``make top-r21-checks`` does.
+
+The tile's Liberty views are written again from its own database. They differ
+from release 2.0's at the pins whose paths changed, and neither was compared
+with the other arc by arc. The hand-off views of both levels are in
+``build/handoff/mlsd_tile_r21`` and ``build/handoff/mlsd_top_r21``
+(``make handoff``); the top's are written from release 2.0's routed database
+with release 2.1's tile views. A view of release 2.0's tile must not be used
+with release 2.1's layout, nor the other way round: the LEF is the same, the
+timing is not.
+
+==================================  ==================  ==================
+Figure at TT, on the workload       Release 2.0         Release 2.1
+==================================  ==================  ==================
+power of the block                  233.2 mW            199.5 mW
+power of one tile                   12.39 mW            8.18 mW
+static drop, top                    1.67%               1.67%
+static drop, tile                   0.29%               0.27%
+tile leakage at TT / SS 100 C       0.054 / 0.373 mW    0.025 / 0.197 mW
+==================================  ==================  ==================
+
+The saving depends on the traffic. The gates open on every step, so at the
+full rate of 6 symbols per cycle, with every ring slot busy, release 2.1's
+tile draws about what release 2.0's does. The figures above are on the workloads of
+the sign-off, in which a tile's ring holds a step in 35 to 56% of the cycles.
+
 130 um derivative
 =================
 
@@ -470,10 +517,14 @@ on the 1.2 tile. ``make top-r13-final`` gives the 1.3 top in
 ``build/mlsd_top_r13`` from the 1.2 top, on the same tile.
 ``make tile-g11-final`` and ``make top-g11-final`` give the levels of the
 1.1 GHz grade (release 2.0) in ``build/mlsd_tile_g11`` and
-``build/mlsd_top_g11``, laid out anew from their sources. ``make signoff``
-runs the sign-off command on all eight configurations, at most three at a
-time and each top after its tile, and the project's checks on the 1.1, 1.2,
-1.3 and 2.0 tops and on the 1.2 and 2.0 tiles.
+``build/mlsd_top_g11``, laid out anew from their sources. ``make
+tile-r21-final`` gives release 2.1's tile in ``build/mlsd_tile_r21`` from the
+copy patched with ``eco/ring_gates.patch``, and ``make top-r21-final``
+release 2.1's top in ``build/mlsd_top_r21``, release 2.0's top on that tile.
+``make tile-h130-final`` and ``make top-h130-final`` give the 130 um
+derivative (release 3.0). ``make signoff`` runs the sign-off command on all
+twelve configurations, at most three at a time and each top after its tile,
+and the project's checks on every top and on the 1.2, 2.0, 2.1 and 3.0 tiles.
 
 Release 1.3's top is a drop-in for release 1.2's at the chip. Its LEF equals
 release 1.2's in every pin, obstruction and layer (``make check-lef-r13``),

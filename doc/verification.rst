@@ -658,3 +658,88 @@ sign-off. On a clean clone of the release commit 432016c with an empty
 (17.2 min) and ended with ``checks: 23 passed, 0 failed``; the derivative's
 two targets took 8 s and 59 s of it and the top's bench 368 s. A run beside
 three release runs of tops took 2,917 s with the same result.
+
+Release 2.1
+===========
+
+Release 2.1 changes the grade's tile: the data registers of its four ring
+stages are clocked through gates that open only on a step
+(``eco/ring_gates.patch``, applied to the copy in
+``build/mlsd_tile_r21/src``; *bardiglio-mlsd detector specification*,
+section Ring stage clock gates). ``tb/``, ``model/``, ``tests/cases/`` and
+the two locked patches are unchanged, and the top is release 2.0's, so the
+top's bench, coverage and mutant draw are release 2.0's.
+
+The tile's locked bench runs unchanged on the patched copy. Its five runs
+pass, coverage is 100% of lines and branches, and the mutant check, which
+draws anew over the patched RTL, catches 28 of 30 and 18 of 20 (bars 26 and
+14). The survivors are:
+
+==========  ====================================================================
+Mutant      Why the bench cannot show it, and what does
+==========  ====================================================================
+27 (all)    Release 1.0's mutant 30, slot 0's select held at 1 in the gate of
+            its sample word 2 (Tile mutants).
+9 (all)     ``scan_en`` inverted at the add-compare-select data gate, which is
+            then open in every functional cycle.
+106         The history gate's ``rst`` term at 1, so that gate is always open.
+(control)
+108         The levels' gate enable at 1.
+(control)
+==========  ====================================================================
+
+An open ring gate loads on the cycles without a step what release 2.0 loaded
+there, and no port reads a stage's data while its valid bit is low, so no
+port can show mutants 9, 106 and 108; they cost power only. ``make
+r21-gate-hold`` is the test that finds them: on each of the bench's five runs,
+dumped by the simulator, a stage's gated clock must not rise and its data
+registers must not change at any edge after which its valid bit is 0, outside
+reset, shift and (for the histories) ``clear``. It passes on the patched copy,
+and ``make r21-gate-hold-case`` applies each
+of the three mutants to a copy, sees the bench pass, and sees the check fail
+on the stage named.
+
+Since the gated registers no longer load as release 1.0's do, the patched
+RTL is not proved against release 1.0's by register correspondence, and no
+such proof was made. What stands for it: the bench and its mutants above,
+``make r21-lockstep`` (the five runs on release 2.0's RTL and on the patched
+copy, every port of the tile compared at every rising edge of ``clk``, equal
+on all 3,650 to 5,991 cycles of each run; its failing case, the history gate
+without ``clear``, differs at cycle 61 on ``w_dec_bits``), and the sign-off's
+proofs of the final netlist against its synthesis (EQUIVALENT) and against
+the patched RTL, in which 530 of 14,372 compare points rest on 20,000 random
+cycles and not on a proof.
+
+The tile's configuration carries the grade's two faults of the recursion
+through the rebuilt copy (``make r21-sources``) and ``w_smp_data[0]`` moved
+by 0.54 um, which the frozen check against release 2.0's tile must find. The
+top's carries release 1.3's three faults of its units through the rebuilt
+copy and release 1.2's layout in place of the top (equivalence). It has no
+frozen check: its final DEF is release 2.0's byte for byte, and the sign-off
+refuses a start equal to the final layout, so ``make top-r21-unchanged``
+compares the top's final DEF, netlist, parasitics and feed points with
+release 2.0's instead.
+
+The project's checks of release 2.1 (``R21_CHECK_PARTS`` in
+``flow/top_r21/checks.mk``, run by ``make signoff``) are release 2.0's on the
+new tile: floorplan of the top, flat timing through all eight tiles in both
+modes at SS and FF on the new tile's netlist and parasitics, skew with the
+neighbouring tile clock pins and the hop column, the SLVT share of both
+levels, the hop nets, the memory pin edges, the ``scan_en`` window at SS and
+FF, the two-step proof of the top with release 1.2's netlist as its
+NOT-EQUIVALENT case, scan shift and four-state reset of both levels' netlists,
+spare reach, hold cells and hold gap of the tile, its LEF against release
+2.0's, and the hand-off views of both levels read back; and the new ones:
+the lockstep, the gate check and the unchanged top, each with its failing
+case, and the leakage of both tiles (``make tile-r21-leakage``).
+
+Checks written for release 2.1 and seen to fail on a bad input: the tile's
+LEF against release 2.0's with the clock pin moved (``make
+check-lef-r21-case``), the lockstep on the history gate without ``clear``
+(``make r21-lockstep-case``), the gate check on three open gates (``make
+r21-gate-hold-case``), and the unchanged top on a
+copy with one cell moved by a site (``make top-r21-unchanged-case``).
+
+``make ci`` adds the bench of the patched copy (``make r21-bench``) and the
+new tile through global placement with its early sign-off (``make
+early-tile-r21``). CI_FIGURES

@@ -104,4 +104,10 @@ release_3_0.rst    mlsd_tile  sign-off, 3.0   +32.7     0         +10.9      0  
 release_3_0.rst    mlsd_top   sign-off, 3.0   +112.7    0         +6.0       0         0      91,961
 release_3_0.rst    mlsd_tile  release, 3.0    +32.7     0         +10.9      0         0      7,084
 release_3_0.rst    mlsd_top   release, 3.0    +112.7    0         +6.0       0         0      91,961
+tile_r21.rst       mlsd_tile  sign-off, 1     +34.8     0         +11.8      none      none   7,061
+tile_r21.rst       mlsd_tile  sign-off, 2     +17.4     0         none       none      none   7,061
+tile_r21.rst       mlsd_tile  ECO, 3          +21.5     0         none       none      0      7,061
+tile_r21.rst       mlsd_tile  sign-off, 4     +28.8     0         +10.7      0         0      7,061
+tile_r21.rst       mlsd_top   sign-off, 2.1   +70.6     0         +7.3       0         0      90,132
+tile_r21.rst       flat       flat timing     +13.3     0         +7.8       none      none   90,132
 =================  =========  ==============  ========  ========  =========  ========  =====  ==========

@@ -155,3 +155,19 @@ mlsd_top_r13,setup_slack_ns,0.017751
 mlsd_top_r13,synth_cells,15249
 mlsd_top_r13,timed_endpoints,24060
 mlsd_top_r13,wire_length_um,265403
+mlsd_top_r21,bench_steady_end_ns,4236
+mlsd_top_r21,bench_steady_start_ns,3212
+mlsd_top_r21,bench_symbols_per_cycle,6
+mlsd_top_r21,cell_area_um2,3051.08
+mlsd_top_r21,core_area_um2,90132
+mlsd_top_r21,die_area_um2,90132
+mlsd_top_r21,excepted_endpoints,176
+mlsd_top_r21,exceptions,8
+mlsd_top_r21,hold_slack_ns,0.007345
+mlsd_top_r21,max_delays_ns,0.909
+mlsd_top_r21,period_ns,0.909
+mlsd_top_r21,power_mw,199.507
+mlsd_top_r21,setup_slack_ns,0.07056
+mlsd_top_r21,synth_cells,15170
+mlsd_top_r21,timed_endpoints,24060
+mlsd_top_r21,wire_length_um,252154

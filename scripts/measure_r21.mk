@@ -6,7 +6,7 @@
 MEASURE_R21 := $(BUILD)/measure_r21
 MEASURE_R21_SIGNOFF := $(BUILD)/signoff
 MEASURE_R21_VCD := $(MEASURE_R21)/vcd
-MEASURE_R21_TARGETS := measure-r21-units measure-r21-banks measure-r21-slvt measure-r21-closure measure-r21-glitch measure-r21-loop
+MEASURE_R21_TARGETS := measure-r21-units measure-r21-banks measure-r21-slvt measure-r21-closure measure-r21-glitch measure-r21-loop measure-r21-cones
 .PHONY: measure-r21 $(MEASURE_R21_TARGETS)
 measure-r21: $(MEASURE_R21_TARGETS)
 $(MEASURE_R21_TARGETS): THREADS = 4
@@ -74,3 +74,13 @@ MEASURE_R21_TILE_REF := 28.8
 measure-r21-loop:
 	@$(MAKE) -s --no-print-directory measure-g11-tile MEASURE_G11=$(MEASURE_R21)/loop \
 	  MEASURE_G11_TILE_RUN=$(MEASURE_R21_SIGNOFF)/mlsd_tile_r21 MEASURE_G11_TILE_REF=$(MEASURE_R21_TILE_REF)
+
+# toggles of the nets in the logic cones of the field sums, squares, metrics and levels
+# against those of their result registers, from each tile sign-off's zero-delay activity
+.PHONY: measure-r21-cones
+measure-r21-cones:
+	@$(call r21_need,$@,$(foreach t,g11 r21,$(BUILD)/mlsd_tile_$(t)/views/$(TILE).v $(MEASURE_R21_SIGNOFF)/mlsd_tile_$(t)/activity/activity.tcl))
+	@mkdir -p $(MEASURE_R21)
+	@set -e; for t in g11 r21; do echo "mlsd_tile_$$t"; \
+	  python3 scripts/power/cone_toggles.py $(BUILD)/mlsd_tile_$$t/views/$(TILE).v \
+	    $(MEASURE_R21_SIGNOFF)/mlsd_tile_$$t/activity/activity.tcl 0.909; done | tee $(MEASURE_R21)/cones.txt
