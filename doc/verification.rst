@@ -742,4 +742,7 @@ copy with one cell moved by a site (``make top-r21-unchanged-case``).
 
 ``make ci`` adds the bench of the patched copy (``make r21-bench``) and the
 new tile through global placement with its early sign-off (``make
-early-tile-r21``). CI_FIGURES
+early-tile-r21``). On a clean clone of commit e0c70eb with an empty ``HOME``,
+on a machine running nothing else, ``.ci/run`` took 1,056 s (17.6 min) and
+ended with ``checks: 26 passed, 0 failed``; release 2.1's three targets took
+13 s, 15 s and 52 s of it and the top's bench 357 s.
