@@ -284,7 +284,8 @@ $(filter %.sdc,$(R21T_HANDOFF_FILES)): $(R21T_HANDOFF)/%: $(R21T)/views/%
 
 $(R21_HANDOFF)/$(TOP).gds: FORCE
 	$(call g11_copy,$(R21_FINAL).gds)
-$(R21_HANDOFF)/$(TOP).odb: FORCE
+# the top's database is this file's own copy of release 2.0's, so the hand-off waits for it
+$(R21_HANDOFF)/$(TOP).odb: $(R21)/final.odb FORCE
 	$(call g11_copy,$(R21)/final.odb)
 $(filter-out %.gds %.odb,$(R21_HANDOFF_FILES)): $(R21_HANDOFF)/%: $(R21_VIEWS)/%
 	$(copy)
