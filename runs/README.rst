@@ -110,4 +110,6 @@ tile_r21.rst       mlsd_tile  ECO, 3          +21.5     0         none       non
 tile_r21.rst       mlsd_tile  sign-off, 4     +28.8     0         +10.7      0         0      7,061
 tile_r21.rst       mlsd_top   sign-off, 2.1   +70.6     0         +7.3       0         0      90,132
 tile_r21.rst       flat       flat timing     +13.3     0         +7.8       none      none   90,132
+release_2_1.rst    mlsd_tile  release, 2.1    +28.8     0         +10.7      0         0      7,061
+release_2_1.rst    mlsd_top   release, 2.1    +70.6     0         +7.3       0         0      90,132
 =================  =========  ==============  ========  ========  =========  ========  =====  ==========

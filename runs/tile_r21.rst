@@ -217,6 +217,13 @@ fix 2 for 0.194 mW.
 Result
 ======
 
+.. image:: tile_r21_route.png
+   :alt: routed tile of release 2.1, the ring's four stages in the middle band, pins on the west and east edges
+
+The picture is ``build/mlsd_tile_r21/route.png``, written by ``make
+tile-r21-final`` (``flow/common/picture.tcl``) from the final DEF, copied here.
+
+
 ======================================  ===================  ===================
 Figure                                  Release 2.0          Release 2.1
 ======================================  ===================  ===================

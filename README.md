@@ -15,8 +15,8 @@ of 708.102 x 129.87 um.
 
 ## Status
 
-This is release 2.1 of the 1.1 GHz grade, made on top of release 3.0
-([runs/tile_r21.rst](runs/tile_r21.rst)). Its tile holds the data registers of
+This is release 2.1 of the 1.1 GHz grade, commit b498086
+([runs/release_2_1.rst](runs/release_2_1.rst), [runs/tile_r21.rst](runs/tile_r21.rst)). Its tile holds the data registers of
 the four ring stages through clock gates that open only on a step, and draws
 8.18 mW on the tile's workload at TT against release 2.0's 12.39 mW, 34% less
 per decided symbol, with the grade's function, timing, outline, pins and LEF
@@ -27,10 +27,15 @@ product. Releases 1.0 to 3.0 still build as before: the 1.0 GHz grade stays
 release 1.3 (commit 52f1185), release 2.0 is commit 040294e and the 130 um
 derivative release 3.0 (commit 432016c).
 
-The figures of release 2.1 below come from the development sign-offs of
-commit e0c70eb (`signoff run signoff/mlsd_tile_r21.toml --record` and
-`signoff/mlsd_top_r21.toml --record`) and the project's checks on the same
-build. Those of the 1.0 GHz grade come from the clean run of release 1.3
+Its clean `make signoff SIGNOFF_FLAGS=--release` on a fresh checkout, which
+is also each configuration's release run, ended with `SIGNOFF PASS` and
+`release` true for all twelve configurations of the seven releases, built
+every earlier release's final DEF byte for byte, and passed 151 of the
+project's 152 checks: `r21-handoff-readback` failed on a make rule that did
+not wait for the top database it copies, fixed in commit b06d6ce (listed
+below). The figures of release 2.1 below come from that run (commit b498086),
+which gave the same figures as the development sign-offs.
+Those of the 1.0 GHz grade come from the clean run of release 1.3
 ([runs/release_1_3.rst](runs/release_1_3.rst)) and those of the derivative
 from the clean run of release 3.0 ([runs/release_3_0.rst](runs/release_3_0.rst)).
 Energy per decided symbol is the power over 6 symbols per cycle at the
@@ -91,6 +96,10 @@ Open and unchecked:
 - The tops' proofs of their layouts against the patched RTL run in two steps
   through the synthesis. Release 1.3's Liberty views were not compared arc by
   arc with release 1.2's.
+- Release 2.1's clean run failed `r21-handoff-readback`, because the rule
+  that copies the top database into `build/handoff/mlsd_top_r21` ran before
+  that database was copied from release 2.0's. Commit b06d6ce makes it wait;
+  the check then passed on the same build. No clean run of b06d6ce was made.
 - tool: release 2.1's top has no `[frozen]` table against release 2.0's final
   DEF, because the sign-off refuses a start equal to the final layout
   ("frozen.start is the final layout itself"). `make top-r21-unchanged`
