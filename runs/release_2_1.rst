@@ -89,4 +89,7 @@ CI
 release commit in the README and the verification plan alone, with an empty
 ``HOME`` and nothing else running, took 1,056 s (17.6 min) and ended with
 ``checks: 26 passed, 0 failed``; release 2.1's three targets took 13, 15 and
-52 s.
+52 s. A second run on a clean
+clone of commit 6a53159, which adds this record and the rule of b06d6ce,
+with an empty ``HOME`` and nothing else running, took 964 s (16.1 min) and
+ended with ``checks: 26 passed, 0 failed``.
