@@ -24,6 +24,7 @@ include flow/tile/tile.mk
 -include flow/top_h130/checks.mk
 -include flow/top_r21/top_r21.mk
 -include flow/top_r21/checks.mk
+-include eco/frame_reset_rtl.mk
 include flow/handoff.mk
 include scripts/ci.mk
 -include scripts/netlist_sim.mk
