@@ -25,6 +25,8 @@ include flow/tile/tile.mk
 -include flow/top_r21/top_r21.mk
 -include flow/top_r21/checks.mk
 -include eco/frame_reset_rtl.mk
+-include eco/frame_reset.mk
+-include eco/frame_reset_checks.mk
 include flow/handoff.mk
 include scripts/ci.mk
 -include scripts/netlist_sim.mk

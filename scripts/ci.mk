@@ -7,7 +7,7 @@ SIGNOFF_RUNS := $(BUILD)/signoff_runs
 CI_TARGETS := model-test bench-tile bench-top eco-bench tile-place tile-check tile-equiv check-floorplan-tile tile-views \
   early-tile top-place check-floorplan-top check-floorplan-case early-top tile-r12-cts early-tile-r12 bench-tile-r12 \
   bench-top-r12 bench-top-r13 tile-g11-place early-tile-g11 tile-h130-global early-tile-h130 \
-  r21-bench tile-r21-global early-tile-r21
+  r21-bench tile-r21-global early-tile-r21 frame-bench frame-scheduler frame-scheduler-case
 
 # reference model and the generated cases
 model-test:

@@ -9,13 +9,15 @@
 .PHONY: signoff-tile-g11 signoff-top-g11 g11-own-checks
 .PHONY: signoff-tile-h130 signoff-top-h130 h130-own-checks
 .PHONY: signoff-tile-r21 signoff-top-r21 r21-own-checks
+.PHONY: signoff-top-r14 signoff-top-r22 signoff-top-r31 r14-own-checks r22-own-checks r31-own-checks
 
 # SIGNOFF_FLAGS=--release runs every configuration by the release bars, so that a release's
 # clean run is also its release run of every configuration
 SIGNOFF_FLAGS ?=
 
 signoff:
-	$(MAKE) -j3 -k signoff-releases g11-own-checks h130-own-checks r21-own-checks
+	$(MAKE) -j3 -k signoff-releases g11-own-checks h130-own-checks r21-own-checks r14-own-checks r22-own-checks \
+	  r31-own-checks
 
 signoff-releases: own-checks eco-own-checks r12-own-checks r13-own-checks
 
@@ -101,3 +103,25 @@ signoff-top-r21: signoff-tile-r21 top-r21-final top-g11-final r13-sources top-r1
 # after release 2.0's checks, whose views and layouts release 2.1's read
 r21-own-checks: signoff-top-r21 g11-own-checks
 	scripts/run_checks.sh $(R21_CHECK_PARTS) tile-r21-leakage r21-handoff-readback
+
+# releases 1.4, 2.2 and 3.1: each product's released top changed by ECO, whose final DEF is
+# the start of the frozen check and the failing case of the proof, on the released tile,
+# whose run the check of levels reads
+signoff-top-r14: signoff-tile-r12 top-r14-final top-r13-final frame-synth
+	signoff run signoff/mlsd_top_r14.toml $(SIGNOFF_FLAGS)
+
+signoff-top-r22: signoff-tile-r21 top-r22-final top-g11-final frame-synth-g11
+	signoff run signoff/mlsd_top_r22.toml $(SIGNOFF_FLAGS)
+
+signoff-top-r31: signoff-tile-h130 top-r31-final top-h130-final frame-synth
+	signoff run signoff/mlsd_top_r31.toml $(SIGNOFF_FLAGS)
+
+# after the released top's checks, whose views and netlist simulation folders they share
+r14-own-checks: signoff-top-r14 r13-own-checks
+	scripts/run_checks.sh $(r14_CHECK_PARTS)
+
+r22-own-checks: signoff-top-r22 r21-own-checks
+	scripts/run_checks.sh $(r22_CHECK_PARTS)
+
+r31-own-checks: signoff-top-r31 h130-own-checks
+	scripts/run_checks.sh $(r31_CHECK_PARTS)
