@@ -208,7 +208,9 @@ At power-up the chip:
    ``rst_n`` rises.
 
 A core reset alone restarts the stream and returns the core's image to its
-default, so the host sends the shift again, during or after that reset. A ring
+default, so the host sends the shift again, during or after that reset. When an
+update was still in flight at the fall of ``rst_n``, the shift sent during the
+reset may reach only a later block, which ``image_block`` names. A ring
 reset alone leaves the traffic and the core's image as they are. A non-zero
 drop count is a fault, and the host then applies a core reset.
 

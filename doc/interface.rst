@@ -37,9 +37,11 @@ that finds the buffer full is dropped and counted, as described under Where
 requests meet.
 
 The decision port gives 24 words per block, blocks in order. From release 1.1
-each symbol of a word is Gray-coded, as in Traceback and output. It has no fixed
-latency, and at the sustained input of 0.75 sample words per cycle it gives
-0.75 decision words per cycle.
+each symbol of a word is Gray-coded, as in Traceback and output. The last word
+of each block leaves 1,436 cycles after its slot's window starts (Block
+schedule), so the latency from arrival depends only on the wait for a window.
+At the sustained input of 0.75 sample words per cycle the port gives 0.75
+decision words per cycle.
 
 Configuration ring
 ==================
@@ -76,11 +78,11 @@ Status fields
 
 The status fields are bits 35:4 of the chain, with the defaults given in
 Configuration ring. All three describe the core and count from the core reset.
-After power-up they are undefined until the first snapshot after the end of the
-core reset has reached the ring, within 16 ``ring_clk`` cycles of the later end
-of the two resets.
-The ring's copy follows the core with the delay stated in that section, and
-each load of the chain gives one snapshot.
+After power-up, and after the ``shift`` mode, they are undefined until the first
+snapshot after the end of the core reset has reached the ring. That section
+bounds this time, counted from the later end of the two resets. The ring's copy
+follows the core with the delay stated there, and each load of the chain gives
+one snapshot.
 
 ===============  ==============================================================
 Field            Changes on
@@ -88,7 +90,8 @@ Field            Changes on
 ``drops``        a sample word that finds the buffer full (Sample buffer)
 ``discards``     word 3 of a set in which a word is missing (Tap sets)
 ``image_block``  a new image reaching the core, including the first after a
-                 core reset
+                 core reset. Every update that reaches the core is a new
+                 image, even with an unchanged shift
 ===============  ==============================================================
 
 A ring reset alone does not change the core's status.
@@ -96,7 +99,9 @@ A ring reset alone does not change the core's status.
 After reset
 ===========
 
-No port takes a transfer while the logic behind it is in reset.
+No port takes a transfer while the logic behind it is in reset. At the first
+rising edge after a reset falls, its domain still works as before the reset,
+and a transfer taken at that edge belongs to the state that the reset ends.
 
 ===================================  =========================================
 Ports                                First transfer after the reset
@@ -143,16 +148,17 @@ block are visible at the ports only where the table says so.
    * - Capture write and traceback read on one decision memory
      - The write goes first and the read waits one cycle. The engine reads up
        to four words ahead, so the walk stalls only when that queue is empty.
-       Visible only in the timing of ``dec_valid``.
+       Not visible at the ports, because each block leaves at a fixed time
+       (Core ports above).
    * - Writes of two traceback engines to one reorder bank
      - The lower-numbered lane is written first and the other engine waits,
        holding its walk while its output word is full. The output read of
-       that bank goes ahead of both. Visible only in the timing of
-       ``dec_valid``.
+       that bank goes ahead of both. Not visible at the ports, because each
+       block leaves at a fixed time (Core ports above).
    * - Traceback writes and output read on one reorder bank
      - The order is free. A block is read only after its six words are
        written, and its place is written again only after it has been read,
-       so the order moves ``dec_valid`` and does not change ``dec_data``.
+       so the order is not visible at the ports.
    * - Tap ring write of block ``k`` and tap ring read
      - The order is free, provided that entry ``k mod 64`` is written before
        block ``k`` reads it. With 64 entries an entry is not rewritten while
@@ -166,17 +172,20 @@ block are visible at the ports only where the table says so.
      - The set is discarded, ``discards`` goes up by one, and the current set
        stays (Tap sets).
    * - Ring update against traffic
-     - The image lands between two blocks. Each block uses one shift, and
-       ``image_block`` names the first block that used the new image. Which
-       block that is depends on the synchronizers and is not predictable from
-       the ports.
+     - The image lands between two blocks, within the time given in
+       Configuration ring. Each block uses one shift, and ``image_block`` names
+       the first block that used the new image. Which block that is within
+       that time depends on the synchronizers and is not predictable from the
+       ports.
    * - Two or more ring updates during one open transfer
      - The last one takes effect. The ones between may not reach the core,
        and the core never sees a mixture (Configuration ring).
    * - ``ring_upd`` with ``ring_en`` high
      - Ignored.
    * - ``ring_upd`` while ``rst_n`` is low
-     - The update takes effect after the core reset (Configuration ring).
+     - The update takes effect after the core reset (Configuration ring),
+       unless ``ring_rst_n`` falls after the update and before ``rst_n``
+       rises, which cancels it.
    * - ``rst_n`` falling while an image transfer is open
      - The order is free. The update may or may not take effect, and the
        host repeats it after the reset if it needs it (Configuration ring).

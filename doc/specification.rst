@@ -149,12 +149,14 @@ blocks and after the last block. Earlier releases hold the last word there.
 Block schedule
 ==============
 
-The core keeps a frame counter that counts cycles modulo 1024 from the end of
-the core reset. Global slot ``g`` (0 to 31) belongs to tile ``g mod 8`` as local
-slot ``j = g div 8``, and its window starts at frame count ``32g``. At that
-count the slot takes the oldest block that has arrived and has no slot yet, and
-keeps it for 1024 cycles. If no block is ready, the slot stays idle for that
-period and no decision is lost.
+The core keeps a frame counter that counts cycles modulo 1024. The count is 0
+in the cycle that ends at the third rising ``clk`` edge after ``rst_n`` rises.
+Global slot ``g`` (0 to 31) belongs to tile ``g mod 8`` as local slot
+``j = g div 8``, and its window starts at frame count ``32g``. At that count
+the slot takes the oldest block that is ready and has no slot yet, and keeps it
+for 1024 cycles. A block whose word 31 is taken in the cycle of count ``c`` is
+ready for the windows that start at count ``c + 4`` or later. If no block is
+ready, the slot stays idle for that period and no decision is lost.
 
 In cycle offset ``i`` (0 to 31) of every 32-cycle window the sample reader reads
 word ``i`` of the block in the slot whose window started ``i`` windows earlier.
@@ -279,11 +281,12 @@ Sample buffer
 Accepted words go into a circular buffer of 1024 words over four 256x64 banks,
 word ``w`` in bank ``w mod 4`` at row ``(w div 4) mod 256``. A word may be
 written only while the oldest block that still needs its location has been
-fully read. A word that finds the buffer full is dropped and the drop count
-increments. Dropped words take no place in the numbering of the stream, so the
-blocks that follow are shifted. The host treats a non-zero drop count as a fault
-and resets the core. At the sustained rate of 0.75 words per cycle the buffer
-never fills.
+fully read. The 24 words that a block frees can be taken from the cycle 1,025
+cycles after its slot's window starts. A word that finds the buffer full is
+dropped and the drop count increments. Dropped words take no place in the
+numbering of the stream, so the blocks that follow are shifted. The host treats
+a non-zero drop count as a fault and resets the core. At the sustained rate of
+0.75 words per cycle the buffer never fills.
 
 Tile
 ====
@@ -424,16 +427,19 @@ Bits   Field        Default  Meaning
 
 The defaults are the values after a reset of their own domain, the shift after
 a ring reset and the status fields after a core reset. Bits 35:4 of the chain
-always show the ring's copy of the status, which has no reset, so that a read
-after a ring reset still returns the core's counts. After power-up the copy is
-undefined until the first snapshot taken after the end of the core reset has
-reached the ring.
+show the ring's copy of the status, which has no reset, so that a read after a
+ring reset still returns the core's counts. After power-up, and after the
+``shift`` mode, the copy is undefined until the first snapshot taken after the
+end of the core reset has reached the ring.
 
 The image crosses to ``clk`` by a four-phase request and acknowledge with held
 data. The update register is copied into a separate crossing register only while
 the handshake is idle. An update that comes while a transfer is open is
 remembered, and the latest update register is sent when the handshake returns to
 idle, so the last update always takes effect and the core never sees a mixture.
+Outside the resets, an update reaches the core within 10 ``ring_clk`` cycles
+after the cycle that carries ``ring_upd``, unless a later update takes its place
+first, and every block that arrives after that uses it.
 
 Status crosses from ``clk`` to ``ring_clk`` the same way, continuously: the core
 loads a held status register, raises its request, and loads the next snapshot
@@ -444,25 +450,31 @@ request is high or while the core is in reset.
 The drop and discard counts and the image block number count from the core
 reset. After a core reset the core's image is the default and ``image_block`` is
 0. When a new image reaches the core, ``image_block`` becomes the number of the
-next block to arrive, which is the first to latch the new shift.
+next block to arrive, which is the first to latch the new shift. Every update
+that reaches the core counts as a new image, even if its shift is the one that
+the core already has.
 
 While the core is in reset it takes no image and holds its acknowledge low. A
 request that is high when the core leaves reset is taken as a new image. An
-update issued while ``rst_n`` is low therefore takes effect after the core
-reset. An image that reached the core before the reset is replaced by the
-default, and an update whose transfer is still open when ``rst_n`` falls may
-or may not take effect. The host repeats after a core reset any update that it
-needs.
+image that reached the core before the reset is replaced by the default, and
+an update whose transfer is still open when ``rst_n`` falls may or may not take
+effect. If it does, block 0 may use its image. An update issued while ``rst_n``
+is low reaches the core within 10 ``ring_clk`` cycles after ``rst_n`` rises,
+unless ``ring_rst_n`` falls after the update and before ``rst_n`` rises, which
+cancels it. The host repeats after a core reset any update that it needs.
 
-A change of the core's status, and the end of either reset, is visible in the
-ring's copy within 16 ``ring_clk`` cycles. One round trip of the status
-handshake takes three ``ring_clk`` cycles for each edge of the request to be
-seen and three ``clk`` cycles for each edge of the acknowledge, about seven
-``ring_clk`` cycles in all. A change therefore waits at most one round trip for
-the next snapshot and three more ``ring_clk`` cycles for its transfer. During a
-core reset the copy keeps the last snapshot taken before it. Within 16
-``ring_clk`` cycles after ``ring_rst_n`` rises the copy may still hold an older
-snapshot. Each load of bits 35:4 gives the fields of a single snapshot.
+A change of the core's status is visible in the ring's copy within 16
+``ring_clk`` cycles of the rising ``clk`` edge that takes the sample or tap word
+that causes it, or, for ``image_block``, of the image reaching the core. The end
+of either reset is visible there within 16 ``ring_clk`` cycles of the rise of
+its pin. One round trip of the status handshake takes three ``ring_clk`` cycles
+for each edge of the request to be seen and three ``clk`` cycles for each edge
+of the acknowledge, about seven ``ring_clk`` cycles in all. A change therefore
+waits at most one round trip for the next snapshot and three more ``ring_clk``
+cycles for its transfer. During a core reset the copy keeps the last snapshot
+taken before it. Within 16 ``ring_clk`` cycles after ``ring_rst_n`` rises the
+copy may still hold an older snapshot. Each load of bits 35:4 gives the fields
+of a single snapshot.
 
 Resets
 ======
@@ -474,13 +486,16 @@ or none. The synchronized reset is ORed into the enable of every clock gate.
 ============  ===========================================  ===========================================
 Reset         Minimum low time                             Effect
 ============  ===========================================  ===========================================
-rst_n         64 ``clk`` cycles and 6 ``ring_clk`` cycles  the whole core domain and every tile; the
-                                                           image returns to its default; the ring and
-                                                           its copies of image and status are kept
-ring_rst_n    6 ``ring_clk`` cycles and 4 ``clk`` cycles   the ring chain, the update register and
-                                                           the image request return to defaults; the
-                                                           held image data, the ring's status copy,
-                                                           the core's image and the traffic are kept
+rst_n         64 ``clk`` cycles and 6 ``ring_clk`` cycles  The whole core domain and every tile. The
+                                                           image returns to its default. The ring and
+                                                           its copies of image and status are kept.
+ring_rst_n    6 ``ring_clk`` cycles and 4 ``clk`` cycles   The shift field (bits 3:0), the update
+                                                           register and the image request return to
+                                                           defaults. Bits 35:4 show the ring's status
+                                                           copy from the first transfer after the
+                                                           reset. The held image data, the status
+                                                           copy, the core's image and the traffic
+                                                           are kept.
 ============  ===========================================  ===========================================
 
 The core reset must clear the reset synchronizer, the nine reset hops to tile 7,
@@ -505,7 +520,9 @@ Clock         func      shift      Use
 ============  ========  =========  ============================================
 
 In the ``func`` mode ``scan_en`` is low, both clocks run at speed, and
-``ring_clk`` is asynchronous to ``clk``. In the ``shift`` mode ``scan_en`` is
+``ring_clk`` is asynchronous to ``clk``. Outside the resets ``ring_clk`` may stop
+in the ``func`` mode. The core runs on, and the status copy and a pending update
+go on when ``ring_clk`` runs again. In the ``shift`` mode ``scan_en`` is
 high and both clocks run at 100 MHz with their rising edges together. The only
 paths between the two clocks are the image and status handshakes, which cross
 through two-flop synchronizers with held data.
@@ -1036,6 +1053,10 @@ Release  Change
          (130 um derivative)
 2.1      the 1.1 GHz grade's tile with gated ring stages
          (Ring stage clock gates)
+1.4      the sample reader's offsets after a core reset
+         (Sample reader after a core reset)
+2.2      the same change on the 1.1 GHz grade
+3.1      the same change on the 130 um derivative
 =======  =================================================
 
 Gray-coded decisions
@@ -1107,16 +1128,16 @@ a clock gate (Test) that opens only when the stage takes a step, so five gates
 are added. The ``valid`` bits stay on the free clock, so the ring's control is
 unchanged.
 
-==========  ==========================================  =========
-Stage       Gate enable (each also takes ``rst``)        Registers
-==========  ==========================================  =========
-field sums  the stage's ``next_valid``: a start, or a        410
-            valid step below 255
-levels      ``u_field.valid``                                418
-energies    ``u_level.valid``                                370
-ACS data    ``u_energy.valid``                                66
-ACS history ``u_energy.valid`` or ``clear``                   64
-==========  ==========================================  =========
+===========  ==========================================  =========
+Stage        Gate enable (each also takes ``rst``)        Registers
+===========  ==========================================  =========
+field sums   the stage's ``next_valid``: a start, or a        410
+             valid step below 255
+levels       ``u_field.valid``                                418
+energies     ``u_level.valid``                                370
+ACS data     ``u_energy.valid``                                66
+ACS history  ``u_energy.valid`` or ``clear``                   64
+===========  ==========================================  =========
 
 A stage's data is read downstream only while its ``valid`` bit is high, and
 out of reset that bit is set exactly when its data registers were loaded, so a
@@ -1144,6 +1165,30 @@ The tile's testbench, whose checks look at the ports alone, and the sign-off's
 proof of the netlist against the patched RTL stand for it. The change is
 ``eco/ring_gates.patch``, applied to a copy of the tile's RTL. The testbench,
 model and cases are unchanged.
+
+Sample reader after a core reset
+--------------------------------
+
+The scheduler takes the window offset through two registers on its way to the
+bank select of the sample reader (``read_offset_q`` and ``read_offset_q2``),
+which therefore hold the frame count less one and less two. From releases
+1.4, 2.2 and 3.1 they leave the core reset at 31 and 30, the values that they
+hold at frame count 0 in every later frame, so the bank that is read advances
+by one in every cycle from the end of the reset. A word that waits in the
+hold register then always finds its bank free in the next cycle (Sample
+writer), also in a stream that has a word at the first transfer edge and in
+every cycle after it. The ports, their timing, the decisions, the ring, the
+status and the tiles are those of releases 1.3, 2.1 and 3.0.
+
+``eco/frame_reset.patch`` is applied after ``eco/gray_symbols.patch`` and
+``eco/valid_zero.patch``. It holds this change of
+``rtl/mlsd_top_scheduler.sv`` together with the testbench's run
+``first_edge``, which starts a stream at the first transfer edge after the
+power-up reset and again after a core reset in mid-traffic. The reference
+model, the golden package and the cases are unchanged. The tops of releases
+1.4, 2.2 and 3.1 are the routed tops of releases 1.3, 2.0 and 3.0, with one
+two-input OR gate of the reset into each of the nine register inputs that
+leave reset at 1, on the tiles of releases 1.2, 2.1 and 3.0.
 
 Power budget of the 1.1 GHz grade
 ---------------------------------
