@@ -232,6 +232,21 @@ filler_placement -prefix $fill_prefix $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# A database read from a DEF, as release 1.3's is, holds no global connection rules, so
+# a supply pin that global_connect left open is joined to its rail by name.
+set supplies_joined 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [$iterm getSigType]
+        if {[$iterm getNet] ne "NULL" || ($type ne "POWER" && $type ne "GROUND")} {
+            continue
+        }
+        $iterm connect [$block findNet [expr {$type eq "POWER" ? "VDD" : "VSS"}]]
+        incr supplies_joined
+    }
+}
+puts "eco: $supplies_joined supply pins joined to their rails"
+
 # start cells back to their own status
 foreach inst [$block getInsts] {
     set name [$inst getName]

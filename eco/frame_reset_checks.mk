@@ -172,3 +172,31 @@ top-r22-check-floorplan:
 
 top-r31-check-floorplan:
 	@$(call h130_check_floorplan,$(TOP),$(FRAME_R31)/final/$(TOP).def,$(H13_FLOW)/settings.tcl,$(MEMORY_LEFS) $(H13_TILE_LEF),$(FRAME_R31)/checks/floorplan.log,$(H13_SLOT))
+
+# spare reach over the derivative's top region, as release 3.0's
+r31_CHECK_PARTS += top-r31-check-spares
+.PHONY: top-r31-check-spares
+top-r31-check-spares:
+	@$(call frame_need,$@,$(FRAME_R31)/final/$(TOP).def)
+	@mkdir -p $(FRAME_R31)/checks
+	@CHECK_DEF=$(FRAME_R31)/final/$(TOP).def SPARE_REACH_UM=20.0 EXTRA_LEFS="$(MEMORY_LEFS) $(H13_TILE_LEF)" \
+	  $(PNR) -log $(FRAME_R31)/checks/spares.log $(H13_FLOW)/check_spares.tcl > /dev/null 2>&1; status=$$?; \
+	  grep -E '^(pass|FAIL) ' $(FRAME_R31)/checks/spares.log || tail -5 $(FRAME_R31)/checks/spares.log; exit $$status
+
+# each changed top's abstract equals its released top's in every pin, obstruction and layer
+r14_CHECK_PARTS += check-lef-r14
+r22_CHECK_PARTS += check-lef-r22
+r31_CHECK_PARTS += check-lef-r31
+.PHONY: check-lef-r14 check-lef-r22 check-lef-r31
+
+frame_check_lef = mkdir -p $(LEF_DIR) && python3 scripts/check_lef.py $(1) $(2) > $(LEF_DIR)/$(3).txt 2>&1; \
+  status=$$?; cat $(LEF_DIR)/$(3).txt; exit $$status
+
+check-lef-r14: | $(TOP13_VIEWS)/$(TOP).lef $(FRAME_R14)/views/$(TOP).lef
+	@$(call frame_check_lef,$(TOP13_VIEWS)/$(TOP).lef,$(FRAME_R14)/views/$(TOP).lef,r14)
+
+check-lef-r22: | $(G11_VIEWS)/$(TOP).lef $(FRAME_R22)/views/$(TOP).lef
+	@$(call frame_check_lef,$(G11_VIEWS)/$(TOP).lef,$(FRAME_R22)/views/$(TOP).lef,r22)
+
+check-lef-r31: | $(H13_VIEWS)/$(TOP).lef $(FRAME_R31)/views/$(TOP).lef
+	@$(call frame_check_lef,$(H13_VIEWS)/$(TOP).lef,$(FRAME_R31)/views/$(TOP).lef,r31)
