@@ -7,9 +7,10 @@ import sys
 import pya
 
 # new_gds, old_gds, design, region, deck, klayout, jobs and out come from klayout -rd, as
-# may fault (m2-space plants an M2 spacing fault into the 1.3 clip)
+# may fault (m2-space plants an M2 spacing fault into the new clip) and the releases'
+# names, new_release and old_release (1.3 and 1.2 where they are not given)
 fault = globals().get("fault", "")
-releases = [("1.3", new_gds), ("1.2", old_gds)]
+releases = [(globals().get("new_release", "1.3"), new_gds), (globals().get("old_release", "1.2"), old_gds)]
 def_units = 1000
 margin = 2.0
 m2_layer = 20

@@ -200,3 +200,36 @@ check-lef-r22: | $(G11_VIEWS)/$(TOP).lef $(FRAME_R22)/views/$(TOP).lef
 
 check-lef-r31: | $(H13_VIEWS)/$(TOP).lef $(FRAME_R31)/views/$(TOP).lef
 	@$(call frame_check_lef,$(H13_VIEWS)/$(TOP).lef,$(FRAME_R31)/views/$(TOP).lef,r31)
+
+# the platform's deck on the box around the new gates and their nets, widened by 2 um,
+# clipped out of the changed top and out of the released top; no rule may have more
+# markers in the changed top. A planted M2 spacing fault must fail it.
+r14_CHECK_PARTS += top-r14-check-eco-drc top-r14-check-eco-drc-case
+r22_CHECK_PARTS += top-r22-check-eco-drc
+r31_CHECK_PARTS += top-r31-check-eco-drc
+
+frame_eco_drc = mkdir -p $(1) && python3 eco/frame_region.py $(2)/final/$(TOP).def $(1)/region.txt && \
+  sed 's/^threads(.*)/threads(1)/' $(PLATFORM_DIR)/drc/asap7.lydrc > $(1)/asap7.lydrc && \
+  $(KLAYOUT) -zz -rd new_gds=$(2)/final/$(TOP).gds -rd old_gds=$(3)/final/$(TOP).gds -rd design=$(TOP) \
+  -rd region=$(1)/region.txt -rd deck=$(1)/asap7.lydrc -rd klayout=$(KLAYOUT) -rd jobs=$(THREADS) \
+  -rd out=$(1) -rd new_release=$(4) -rd old_release=$(5) $(6) -r eco/eco_drc.py
+
+.PHONY: top-r14-check-eco-drc top-r14-check-eco-drc-case top-r22-check-eco-drc top-r31-check-eco-drc
+top-r14-check-eco-drc top-r14-check-eco-drc-case top-r22-check-eco-drc top-r31-check-eco-drc: THREADS = 4
+
+top-r14-check-eco-drc:
+	@$(call frame_eco_drc,$(FRAME_R14)/checks/eco_drc,$(FRAME_R14),$(TOP13_DIR),1.4,1.3)
+
+top-r22-check-eco-drc:
+	@$(call frame_eco_drc,$(FRAME_R22)/checks/eco_drc,$(FRAME_R22),$(G11),2.2,2.0)
+
+top-r31-check-eco-drc:
+	@$(call frame_eco_drc,$(FRAME_R31)/checks/eco_drc,$(FRAME_R31),$(H13),3.1,3.0)
+
+top-r14-check-eco-drc-case:
+	@mkdir -p $(FRAME_R14)/checks/eco_drc_case
+	@($(call frame_eco_drc,$(FRAME_R14)/checks/eco_drc_case,$(FRAME_R14),$(TOP13_DIR),1.4,1.3,-rd fault=m2-space)) \
+	  > $(FRAME_R14)/checks/eco_drc_case/result.txt 2>&1; status=$$?; cat $(FRAME_R14)/checks/eco_drc_case/result.txt; \
+	  if [ $$status -eq 1 ] && grep -q '^FAIL  M2\.S\.1:' $(FRAME_R14)/checks/eco_drc_case/result.txt; then \
+	    echo "top-r14-check-eco-drc-case: the planted M2 spacing fault was found"; \
+	  else echo "top-r14-check-eco-drc-case: the planted M2 spacing fault was missed"; exit 1; fi
