@@ -405,6 +405,35 @@ full rate of 6 symbols per cycle, with every ring slot busy, release 2.1's
 tile draws about what release 2.0's does. The figures above are on the workloads of
 the sign-off, in which a tile's ring holds a step in 35 to 56% of the cycles.
 
+Releases 1.4, 2.2 and 3.1
+=========================
+
+Releases 1.4, 2.2 and 3.1 replace releases 1.3, 2.1 and 3.0 as the products
+of the 1.0 GHz grade, the 1.1 GHz grade and the 130 um derivative. Each keeps
+its grade's tile (releases 1.2, 2.1 and 3.0) and changes the top alone: the
+scheduler's sample reader leaves a core reset with its offsets one and two
+cycles behind the frame counter, so that a stream with a word at the first
+transfer edge and in every cycle after it is decoded from its own words
+(*bardiglio-mlsd detector specification*, section Sample reader after a core
+reset). In releases 1.3, 2.1 and 3.0 such a stream loses bank reads until its
+first gap, its first blocks are decoded from stale words and ``drops`` stays
+0. A chip that keeps one of those releases must not send a sample word at the
+first transfer edge after a core reset. A stream whose first word came one
+cycle later was decoded correctly on release 1.3's RTL, in a run of the
+bench that is not kept.
+
+Each top is its released top's routed database with nine ``OR2x2`` gates
+added in fill beside the offset registers and 19 to 23 nets routed again.
+Its ports, pins, pin order, outline, clock tree and the place of every other
+cell are the released top's, which the sign-off's frozen check against the
+released final DEF confirms, and its LEF equals the released top's in every
+pin, obstruction and layer (``make check-lef-r14``, ``check-lef-r22``,
+``check-lef-r31``). The gates are new cells, so each change needs new base
+masks as well as metal. The hand-off views are in
+``build/handoff/mlsd_top_r14``, ``mlsd_top_r22`` and ``mlsd_top_r31``
+(``make handoff``), written again from each changed database on its grade's
+tile views; the tile's views are those of its release.
+
 130 um derivative
 =================
 
@@ -524,9 +553,15 @@ tile-r21-final`` gives release 2.1's tile in ``build/mlsd_tile_r21`` from the
 copy patched with ``eco/ring_gates.patch``, and ``make top-r21-final``
 release 2.1's top in ``build/mlsd_top_r21``, release 2.0's top on that tile.
 ``make tile-h130-final`` and ``make top-h130-final`` give the 130 um
-derivative (release 3.0). ``make signoff`` runs the sign-off command on all
-twelve configurations, at most three at a time and each top after its tile,
-and the project's checks on every top and on the 1.2, 2.0, 2.1 and 3.0 tiles.
+derivative (release 3.0). ``make top-r14-final``, ``make top-r22-final`` and
+``make top-r31-final`` give the tops of releases 1.4, 2.2 and 3.1 in
+``build/mlsd_top_r14``, ``build/mlsd_top_r22`` and ``build/mlsd_top_r31``
+from the tops of releases 1.3, 2.0 and 3.0, with the copy patched with
+``eco/frame_reset.patch`` (make rules ``eco/frame_reset_rtl.mk`` and
+``eco/frame_reset.mk``, layout script ``eco/frame_reset.tcl``). ``make
+signoff`` runs the sign-off command on all fifteen configurations, at most
+three at a time and each top after its tile, and the project's checks on
+every top and on the 1.2, 2.0, 2.1 and 3.0 tiles.
 
 Release 1.3's top is a drop-in for release 1.2's at the chip. Its LEF equals
 release 1.2's in every pin, obstruction and layer (``make check-lef-r13``),

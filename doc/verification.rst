@@ -746,3 +746,74 @@ early-tile-r21``). On a clean clone of commit e0c70eb with an empty ``HOME``,
 on a machine running nothing else, ``.ci/run`` took 1,056 s (17.6 min) and
 ended with ``checks: 26 passed, 0 failed``; release 2.1's three targets took
 13 s, 15 s and 52 s of it and the top's bench 357 s.
+
+Releases 1.4, 2.2 and 3.1
+=========================
+
+Releases 1.4, 2.2 and 3.1 change the scheduler's reset values of the sample
+reader's offsets (*bardiglio-mlsd detector specification*, section Sample
+reader after a core reset). ``eco/frame_reset.patch`` is applied after the
+1.1 and 1.3 patches to the copy in ``build/frame_reset/src``, which the three
+releases share. It also adds the bench's test ``first_edge``, written from
+the specification: a stream of 728 words, one in every cycle from the first
+transfer edge, after the power-up reset and again after a core reset of
+minimum length with blocks in flight. Every word of the 30 blocks of each
+stream is checked against the golden package, ``drops`` and ``discards``
+must stay 0, and the bench checks at the pins that word 0 is on ``smp_data``
+at the third rising ``clk`` edge after ``rst_n`` rises, with junk and
+``smp_valid`` high at the first two. It also fails unless every block decodes
+differently with word 12 in place of word 16, so a stale word in the decided
+part of a block cannot pass.
+
+The sign-off takes at most twelve runs and the bench has twelve, so
+``first_edge`` opens the ``reset_core`` run (``+test=first_edge,reset_core``).
+A run may name several tests, and a test that follows another starts with
+both resets at its own power-up lengths instead of from time zero. The
+``reset_core`` test counts the blocks compared before its core reset from its
+own start. The run takes 4.4 s in the four-state simulator, against 2.3 s
+for ``reset_core`` alone.
+
+On the patched copy the twelve runs pass in Verilator (the sign-off's bench)
+and in the four-state simulator, and ``first_edge`` passes with seeds 1 to 5.
+On release 1.3's RTL with the patched bench both streams fail
+(``make frame-bench-case-rtl``: 1,008 and 472 wrong words, ``BENCH FAIL``).
+The other eleven runs pass on release 1.3's RTL, which is why the fault was
+not seen before: each of them starts its stream at a window or after a ring
+access. ``make frame-scheduler`` simulates the scheduler alone with no block
+stored and requires every output to repeat with a period of one frame from
+the end of the reset; on release 1.3's scheduler it fails in cycles 0 and 1 of
+every later frame (``make frame-scheduler-case``).
+
+Coverage of the patched copy is 100% of lines and branches. The mutant check
+catches 27 of 30 and 19 of 20, and the survivors are mutants 6, 11, 21 and 99
+of Top mutants. Mutant 11 now removes a reset
+value that matters: without its reset, ``read_offset_q2`` leaves reset at 31,
+the value that ``read_offset_q`` gives it during the reset, where the patched
+RTL has 30. It differs only in frame count 0, the cycle that ends at the
+first transfer edge. In that cycle no word has reached the sample writer,
+since the first word is taken at that edge, and no read is enabled, so the
+bank select is read by nothing and no legal input shows the mutant.
+
+Each of the three tops is the released top changed by ECO, with the released
+top's final DEF as the start of its frozen check. Each sign-off configuration
+carries the top's three planted faults through the rebuilt copy (``make
+frame-sources``), the released layout in place of the new one, which the
+equivalence must find (9 of 4,440 registers' next states differ, the nine
+offset bits), and a spare cell moved by one site, which the frozen placement
+must find. The project's checks of each (``r14_CHECK_PARTS``,
+``r22_CHECK_PARTS`` and ``r31_CHECK_PARTS`` in ``eco/frame_reset_checks.mk``,
+run by ``make signoff``) are the released top's: floorplan, flat timing in
+both modes at SS and FF, skew, SLVT share, hop nets, memory pin edges, the
+``scan_en`` window, the two-step proof with the released layout as its
+NOT-EQUIVALENT case, scan shift and four-state reset of the netlist, the LEF
+against the released top's, the hand-off views read back, and for release 3.1
+the spare reach. Checks written for these releases and seen to fail on a bad
+input: ``make frame-bench-case-rtl``, ``make frame-scheduler-case`` and the
+three ``top-rNN-equiv-case`` targets.
+
+``make ci`` adds the bench of the patched copy on release 1.4's configuration
+(``make frame-bench``), which stands for all three, and the scheduler's check
+with its failing case. On a clean clone of commit 621331a with an empty
+``HOME``, sharing the machine with the three tops' sign-off runs, ``.ci/run``
+took 1,656 s (27.6 min) and ended with ``checks: 29 passed, 0 failed``; the
+three new targets took 59 s, 1 s and 1 s of it and the top's bench 474 s.

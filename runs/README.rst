@@ -112,4 +112,13 @@ tile_r21.rst       mlsd_top   sign-off, 2.1   +70.6     0         +7.3       0  
 tile_r21.rst       flat       flat timing     +13.3     0         +7.8       none      none   90,132
 release_2_1.rst    mlsd_tile  release, 2.1    +28.8     0         +10.7      0         0      7,061
 release_2_1.rst    mlsd_top   release, 2.1    +70.6     0         +7.3       0         0      90,132
+frame_reset.rst    mlsd_top   ECO, 1.4        +39.7     0         +6.3       none      0      90,132
+frame_reset.rst    mlsd_top   sign-off, 1.4   +17.8     0         +5.2       0         0      90,132
+frame_reset.rst    flat       flat timing     +26.6     0         +11.2      none      none   90,132
+frame_reset.rst    mlsd_top   ECO, 2.2        +69.3     0         +7.8       none      0      90,132
+frame_reset.rst    mlsd_top   sign-off, 2.2   +70.3     0         +7.3       0         0      90,132
+frame_reset.rst    flat       flat timing     +13.3     0         +7.8       none      none   90,132
+frame_reset.rst    mlsd_top   ECO, 3.1        +103.3    0         +6.2       none      0      91,961
+frame_reset.rst    mlsd_top   sign-off, 3.1   +112.7    0         +6.0       0         0      91,961
+frame_reset.rst    flat       flat timing     +26.5     0         +6.2       none      none   91,961
 =================  =========  ==============  ========  ========  =========  ========  =====  ==========

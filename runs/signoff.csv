@@ -155,6 +155,22 @@ mlsd_top_r13,setup_slack_ns,0.017751
 mlsd_top_r13,synth_cells,15249
 mlsd_top_r13,timed_endpoints,24060
 mlsd_top_r13,wire_length_um,265403
+mlsd_top_r14,bench_steady_end_ns,4236
+mlsd_top_r14,bench_steady_start_ns,3212
+mlsd_top_r14,bench_symbols_per_cycle,6
+mlsd_top_r14,cell_area_um2,3222.87
+mlsd_top_r14,core_area_um2,90132
+mlsd_top_r14,die_area_um2,90132
+mlsd_top_r14,excepted_endpoints,176
+mlsd_top_r14,exceptions,8
+mlsd_top_r14,hold_slack_ns,0.005202
+mlsd_top_r14,max_delays_ns,1
+mlsd_top_r14,period_ns,1
+mlsd_top_r14,power_mw,208.876
+mlsd_top_r14,setup_slack_ns,0.017751
+mlsd_top_r14,synth_cells,15280
+mlsd_top_r14,timed_endpoints,24060
+mlsd_top_r14,wire_length_um,265420
 mlsd_top_r21,bench_steady_end_ns,4236
 mlsd_top_r21,bench_steady_start_ns,3212
 mlsd_top_r21,bench_symbols_per_cycle,6
@@ -171,3 +187,35 @@ mlsd_top_r21,setup_slack_ns,0.07056
 mlsd_top_r21,synth_cells,15170
 mlsd_top_r21,timed_endpoints,24060
 mlsd_top_r21,wire_length_um,252154
+mlsd_top_r22,bench_steady_end_ns,4236
+mlsd_top_r22,bench_steady_start_ns,3212
+mlsd_top_r22,bench_symbols_per_cycle,6
+mlsd_top_r22,cell_area_um2,3051.87
+mlsd_top_r22,core_area_um2,90132
+mlsd_top_r22,die_area_um2,90132
+mlsd_top_r22,excepted_endpoints,176
+mlsd_top_r22,exceptions,8
+mlsd_top_r22,hold_slack_ns,0.007345
+mlsd_top_r22,max_delays_ns,0.909
+mlsd_top_r22,period_ns,0.909
+mlsd_top_r22,power_mw,199.508
+mlsd_top_r22,setup_slack_ns,0.070317
+mlsd_top_r22,synth_cells,15566
+mlsd_top_r22,timed_endpoints,24060
+mlsd_top_r22,wire_length_um,252181
+mlsd_top_r31,bench_steady_end_ns,4236
+mlsd_top_r31,bench_steady_start_ns,3212
+mlsd_top_r31,bench_symbols_per_cycle,6
+mlsd_top_r31,cell_area_um2,3273.79
+mlsd_top_r31,core_area_um2,91961.2
+mlsd_top_r31,die_area_um2,91961.2
+mlsd_top_r31,excepted_endpoints,176
+mlsd_top_r31,exceptions,8
+mlsd_top_r31,hold_slack_ns,0.006001
+mlsd_top_r31,max_delays_ns,1
+mlsd_top_r31,period_ns,1
+mlsd_top_r31,power_mw,207.516
+mlsd_top_r31,setup_slack_ns,0.112703
+mlsd_top_r31,synth_cells,15280
+mlsd_top_r31,timed_endpoints,24060
+mlsd_top_r31,wire_length_um,233519
