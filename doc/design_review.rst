@@ -19,7 +19,9 @@ spare reach check on its first top layout, and H3 from deriving the tile's hop
 hold budget again for the shorter strip. Rows P1 to P6 come from a review of
 release 2.1's plan (Ring stage clock gates) by one reviewer who was given only
 the specification's requirements and that plan, before the plan was laid out;
-P1's fix was found by the layouts that its case predicted.
+P1's fix was found by the layouts that its case predicted. Row F1 was found
+after release, on a stream whose first word is at the first transfer edge after
+a core reset, and is fixed in releases 1.4, 2.2 and 3.1.
 
 Bench runs are named as ``mlsd_top bench, run test=NAME``. The state gives the
 result of the covering run in the whole sign-off runs and project checks named
@@ -364,3 +366,18 @@ in the README.
        judged on the workload, as for every release.
      - the tile's and the top's sign-off (power on the workload at TT)
      - figures in the run record *Tile of release 2.1*
+   * - F1
+     - After a core reset the sample reader's offsets leave reset at 0, so the
+       bank select reads bank 0 at frame counts 0 to 2. A stream with a word
+       at the first transfer edge and in every cycle after it sends every
+       write through the hold register onto the bank being read, each read
+       from cycle 66 is lost until the first gap, blocks decode from stale
+       words and ``drops`` stays 0.
+     - serious
+     - The offsets leave reset at 31 and 30, their values at count 0 of every
+       later frame (specification, Sample reader after a core reset), by an
+       ECO on each released top.
+     - ``mlsd_top bench, run test=first_edge,reset_core``, with ``make
+       frame-bench-case-rtl`` failing on release 1.3's RTL; ``make
+       frame-scheduler`` with its case
+     - pass

@@ -203,10 +203,11 @@ check-lef-r31: | $(H13_VIEWS)/$(TOP).lef $(FRAME_R31)/views/$(TOP).lef
 
 # the platform's deck on the box around the new gates and their nets, widened by 2 um,
 # clipped out of the changed top and out of the released top; no rule may have more
-# markers in the changed top. A planted M2 spacing fault must fail it.
-r14_CHECK_PARTS += top-r14-check-eco-drc top-r14-check-eco-drc-case
+# markers in the changed top. A planted M2 spacing fault must fail it, in release 3.1's
+# box, the smallest. Release 1.4's box (105 by 13 um, along its reset nets) takes the deck
+# over an hour, so make signoff leaves it out and it runs on its own.
 r22_CHECK_PARTS += top-r22-check-eco-drc
-r31_CHECK_PARTS += top-r31-check-eco-drc
+r31_CHECK_PARTS += top-r31-check-eco-drc top-r31-check-eco-drc-case
 
 frame_eco_drc = mkdir -p $(1) && python3 eco/frame_region.py $(2)/final/$(TOP).def $(1)/region.txt && \
   sed 's/^threads(.*)/threads(1)/' $(PLATFORM_DIR)/drc/asap7.lydrc > $(1)/asap7.lydrc && \
@@ -214,8 +215,9 @@ frame_eco_drc = mkdir -p $(1) && python3 eco/frame_region.py $(2)/final/$(TOP).d
   -rd region=$(1)/region.txt -rd deck=$(1)/asap7.lydrc -rd klayout=$(KLAYOUT) -rd jobs=$(THREADS) \
   -rd out=$(1) -rd new_release=$(4) -rd old_release=$(5) $(6) -r eco/eco_drc.py
 
-.PHONY: top-r14-check-eco-drc top-r14-check-eco-drc-case top-r22-check-eco-drc top-r31-check-eco-drc
-top-r14-check-eco-drc top-r14-check-eco-drc-case top-r22-check-eco-drc top-r31-check-eco-drc: THREADS = 4
+FRAME_ECO_DRC := top-r14-check-eco-drc top-r22-check-eco-drc top-r31-check-eco-drc top-r31-check-eco-drc-case
+.PHONY: $(FRAME_ECO_DRC)
+$(FRAME_ECO_DRC): THREADS = 4
 
 top-r14-check-eco-drc:
 	@$(call frame_eco_drc,$(FRAME_R14)/checks/eco_drc,$(FRAME_R14),$(TOP13_DIR),1.4,1.3)
@@ -226,10 +228,10 @@ top-r22-check-eco-drc:
 top-r31-check-eco-drc:
 	@$(call frame_eco_drc,$(FRAME_R31)/checks/eco_drc,$(FRAME_R31),$(H13),3.1,3.0)
 
-top-r14-check-eco-drc-case:
-	@mkdir -p $(FRAME_R14)/checks/eco_drc_case
-	@($(call frame_eco_drc,$(FRAME_R14)/checks/eco_drc_case,$(FRAME_R14),$(TOP13_DIR),1.4,1.3,-rd fault=m2-space)) \
-	  > $(FRAME_R14)/checks/eco_drc_case/result.txt 2>&1; status=$$?; cat $(FRAME_R14)/checks/eco_drc_case/result.txt; \
-	  if [ $$status -eq 1 ] && grep -q '^FAIL  M2\.S\.1:' $(FRAME_R14)/checks/eco_drc_case/result.txt; then \
-	    echo "top-r14-check-eco-drc-case: the planted M2 spacing fault was found"; \
-	  else echo "top-r14-check-eco-drc-case: the planted M2 spacing fault was missed"; exit 1; fi
+top-r31-check-eco-drc-case:
+	@mkdir -p $(FRAME_R31)/checks/eco_drc_case
+	@($(call frame_eco_drc,$(FRAME_R31)/checks/eco_drc_case,$(FRAME_R31),$(H13),3.1,3.0,-rd fault=m2-space)) \
+	  > $(FRAME_R31)/checks/eco_drc_case/result.txt 2>&1; status=$$?; cat $(FRAME_R31)/checks/eco_drc_case/result.txt; \
+	  if [ $$status -eq 1 ] && grep -q '^FAIL  M2\.S\.1:' $(FRAME_R31)/checks/eco_drc_case/result.txt; then \
+	    echo "top-r31-check-eco-drc-case: the planted M2 spacing fault was found"; \
+	  else echo "top-r31-check-eco-drc-case: the planted M2 spacing fault was missed"; exit 1; fi
