@@ -807,9 +807,14 @@ both modes at SS and FF, skew, SLVT share, hop nets, memory pin edges, the
 ``scan_en`` window, the two-step proof with the released layout as its
 NOT-EQUIVALENT case, scan shift and four-state reset of the netlist, the LEF
 against the released top's, the hand-off views read back, and for release 3.1
-the spare reach. Checks written for these releases and seen to fail on a bad
-input: ``make frame-bench-case-rtl``, ``make frame-scheduler-case`` and the
-three ``top-rNN-equiv-case`` targets.
+the spare reach; and the platform's DRC deck on the window around the change
+against the released top's same window, for releases 2.2 and 3.1. Release
+1.4's window, which runs along three long reset nets, takes the deck over an
+hour and runs on its own (``make top-r14-check-eco-drc``). Checks written for these releases and seen to fail on a bad
+input: ``make frame-bench-case-rtl``, ``make frame-scheduler-case``, the
+three ``top-rNN-equiv-case`` targets and ``make top-r31-check-eco-drc-case``
+(the platform's deck on the change's window, with an M2 wire planted 5 nm from
+another).
 
 ``make ci`` adds the bench of the patched copy on release 1.4's configuration
 (``make frame-bench``), which stands for all three, and the scheduler's check

@@ -179,7 +179,13 @@ of each changed top and out of its released top (``make
 top-r14-check-eco-drc`` and the rest, with ``eco/frame_region.py`` finding the
 box and release 1.3's ``eco/eco_drc.py`` comparing the markers by rule). No
 rule may have more markers in the changed top. Release 3.1 passed (2,464
-markers against 2,464). RELEASE_14_DRC Release 2.2 failed by one marker of
+markers against 2,464), and so did release 1.4 (26,908 against 26,916), whose
+box runs along three reset nets for 101 um; its two clips of 126 MB took the
+deck 67 minutes beside other runs, so ``make signoff`` leaves that window out
+and it runs on its own. With an M2 wire planted 5 nm from another in release
+3.1's clip the check fails (``make top-r31-check-eco-drc-case``: ``FAIL
+M2.S.1: 1 in release 3.1 against 0 in release 3.0``). Release 2.2 failed by
+one marker of
 M4.S.5, a parallel run of two M4 wires on adjacent tracks under 44 nm, beside
 the rerouted nets::
 

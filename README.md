@@ -99,7 +99,9 @@ Open and unchecked:
   platform's DRC deck on the window around the change
   (`make top-r22-check-eco-drc`, listed in `signoff/pending`), a class that
   release 2.0 holds 74 times in that window and that the sign-off's DRC
-  passed. Release 3.1's window has as many markers as release 3.0's.
+  passed. Release 3.1's window has as many markers as release 3.0's. Release
+  1.4's window runs along three long reset nets and takes the deck over an
+  hour, so `make signoff` leaves it out (`make top-r14-check-eco-drc`).
 - The sign-off takes at most twelve bench runs and the top's bench has
   twelve, so the new test `first_edge` runs at the start of the `reset_core`
   run (`+test=first_edge,reset_core`) and not as a run of its own.
