@@ -39,7 +39,8 @@ passed, with its routing check killed when the machine ran out of memory
 while other runs shared it. Runs of the same layouts with `--record` over the
 checks that give the recorded figures then wrote their rows to
 `runs/signoff.csv` and passed, routing included. The project's checks on
-each new top passed (runs/frame_reset.rst, section Checks). No clean
+each new top passed but release 2.2's DRC window, listed below
+(runs/frame_reset.rst, section Checks). No clean
 `make signoff` of this commit has been made, so the design is not signed
 off as a whole at this commit; the figures of the new tops below come from
 those development runs. The tiles' figures come from the clean runs of
