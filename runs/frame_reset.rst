@@ -147,6 +147,18 @@ recorded figures (``--only bench,structure,size,placement,routing,power,slack``,
 then ``--only exceptions,constrained``) passed, release 2.2's routing
 included, and wrote the rows of ``runs/signoff.csv``.
 
+A clean ``make signoff SIGNOFF_FLAGS=--release`` of commit df302b4 on a fresh
+checkout beside the project, with an empty build folder, ran from 14:33 until
+the work stopped at 16:50, when it had given ``SIGNOFF PASS`` with
+``release`` true for 8 of the 15 configurations: the five tiles, release 1.0's
+and 1.1's tops, and ``mlsd_top_r31`` (33 passed, not applicable: antenna;
+``record`` passed on the recorded rows). The project's checks had passed 16
+and failed none. The final DEFs of releases 2.2 and 3.1 in it equal the
+development build's (``cac4594b...``, ``96cca3fc...``). The other seven
+configurations and the checks after them did not run to an end. A first
+clean run of commit 69dc636 was stopped after 30 minutes, since release 1.4's
+DRC window would have held it for three hours (section Checks).
+
 Checks
 ======
 

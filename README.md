@@ -40,10 +40,15 @@ while other runs shared it. Runs of the same layouts with `--record` over the
 checks that give the recorded figures then wrote their rows to
 `runs/signoff.csv` and passed, routing included. The project's checks on
 each new top passed but release 2.2's DRC window, listed below
-(runs/frame_reset.rst, section Checks). No clean
-`make signoff` of this commit has been made, so the design is not signed
-off as a whole at this commit; the figures of the new tops below come from
-those development runs. The tiles' figures come from the clean runs of
+(runs/frame_reset.rst, section Checks). A clean `make signoff
+SIGNOFF_FLAGS=--release` of commit df302b4, started at 14:33 on a fresh
+checkout, had given `SIGNOFF PASS` with `release` true for 8 of the 15
+configurations when the work stopped at 16:50 (the five tiles, release 1.0's
+and 1.1's tops and `mlsd_top_r31`, 33 passed, `record` included), and 16 of
+the project's checks had passed and none failed; it did not finish, so the
+design is not signed off as a whole at this commit. Its layouts of releases
+2.2 and 3.1 equal the development build's byte for byte. The figures of the
+new tops below come from the development runs. The tiles' figures come from the clean runs of
 releases 1.3, 2.1 and 3.0
 ([runs/release_1_3.rst](runs/release_1_3.rst),
 [runs/release_2_1.rst](runs/release_2_1.rst),
