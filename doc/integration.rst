@@ -418,9 +418,7 @@ transfer edge and in every cycle after it is decoded from its own words
 reset). In releases 1.3, 2.1 and 3.0 such a stream loses bank reads until its
 first gap, its first blocks are decoded from stale words and ``drops`` stays
 0. A chip that keeps one of those releases must not send a sample word at the
-first transfer edge after a core reset. A stream whose first word came one
-cycle later was decoded correctly on release 1.3's RTL, in a run of the
-bench that is not kept.
+first transfer edge after a core reset.
 
 Each top is its released top's routed database with nine ``OR2x2`` gates
 added in fill beside the offset registers and 19 to 23 nets routed again.

@@ -38,8 +38,8 @@ requests meet.
 
 The decision port gives 24 words per block, blocks in order. From release 1.1
 each symbol of a word is Gray-coded, as in Traceback and output. The last word
-of each block leaves 1,436 cycles after its slot's window starts (Block
-schedule), so the latency from arrival depends only on the wait for a window.
+of each block is on ``dec_data`` 1,437 cycles after the cycle in which its
+slot's window starts (Block schedule), so the latency from arrival depends only on the wait for a window.
 At the sustained input of 0.75 sample words per cycle the port gives 0.75
 decision words per cycle.
 
@@ -184,8 +184,9 @@ block are visible at the ports only where the table says so.
      - Ignored.
    * - ``ring_upd`` while ``rst_n`` is low
      - The update takes effect after the core reset (Configuration ring),
-       unless ``ring_rst_n`` falls after the update and before ``rst_n``
-       rises, which cancels it.
+       unless ``ring_rst_n`` falls after the update and 2 or more
+       ``ring_clk`` cycles before ``rst_n`` rises, which cancels it. A later
+       fall may or may not cancel it.
    * - ``rst_n`` falling while an image transfer is open
      - The order is free. The update may or may not take effect, and the
        host repeats it after the reset if it needs it (Configuration ring).

@@ -460,8 +460,9 @@ image that reached the core before the reset is replaced by the default, and
 an update whose transfer is still open when ``rst_n`` falls may or may not take
 effect. If it does, block 0 may use its image. An update issued while ``rst_n``
 is low reaches the core within 10 ``ring_clk`` cycles after ``rst_n`` rises,
-unless ``ring_rst_n`` falls after the update and before ``rst_n`` rises, which
-cancels it. The host repeats after a core reset any update that it needs.
+unless ``ring_rst_n`` falls after the update and 2 or more ``ring_clk`` cycles
+before ``rst_n`` rises, which cancels it. A later fall may or may not cancel
+it. The host repeats after a core reset any update that it needs.
 
 A change of the core's status is visible in the ring's copy within 16
 ``ring_clk`` cycles of the rising ``clk`` edge that takes the sample or tap word
