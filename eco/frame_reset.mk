@@ -5,7 +5,7 @@ FRAME_R14 := $(BUILD)/mlsd_top_r14
 FRAME_R22 := $(BUILD)/mlsd_top_r22
 FRAME_R31 := $(BUILD)/mlsd_top_r31
 
-# frame_top DIR, NAME, RELEASED TOP, FLOW DESIGN, SDC, TILE VIEWS, TILE GDS
+# frame_top DIR, NAME, RELEASED TOP, FLOW DESIGN, SDC, TILE VIEWS, TILE GDS, KEEP-OUTS
 define frame_top
 .PHONY: top-$(2)-eco top-$(2)-final
 top-$(2)-eco:   $(1)/eco.odb
@@ -23,6 +23,7 @@ $(1)/%: export EXTRA_LIBS_SLOW = $$(MEMORY_LIBS) $(6)/mlsd_tile_SS.lib
 $(1)/%: export EXTRA_LIBS_FAST = $$(MEMORY_LIBS) $(6)/mlsd_tile_FF.lib
 $(1)/%: export TILE_LIB_SLOW  := $(6)/mlsd_tile_SS.lib
 $(1)/%: export TILE_LIB_FAST  := $(6)/mlsd_tile_FF.lib
+$(1)/%: export ECO_KEEPOUT = $(8)
 
 # the released top's final database and DEF are the start
 $(1)/start.key: $(3)/final.key FORCE
@@ -34,7 +35,7 @@ $(1)/start.odb: $(1)/start.key | $(3)/final.odb
 	@cp $(3)/final/$$(TOP).def $(1)/start.def
 
 $(1)/eco.key: $(1)/start.key FORCE
-	@$$(STAMP) $$@ "$$(PNR_VERSION) $$(DONT_USE_CELLS) threads $$(THREADS) $$(LIB_FAST) $$(FILL_CELLS)" $$< \
+	@$$(STAMP) $$@ "$$(PNR_VERSION) $$(DONT_USE_CELLS) threads $$(THREADS) $$(LIB_FAST) $$(FILL_CELLS)$(if $(8), keepout $(8))" $$< \
 	  eco/frame_reset.tcl $$(FLOW_COMMON)/eco.tcl $$(COMMON_TCL) $$(PNR_HOOK) $(4)/settings.tcl $$(TOP_FLOW)/settings.tcl \
 	  $(4)/clock.tcl $$(TOP_FLOW)/clock.tcl $(4)/hops.tcl $$(TOP_FLOW)/hops.tcl $(5) \
 	  $(6)/mlsd_tile.lef $(6)/mlsd_tile_SS.lib $(6)/mlsd_tile_FF.lib
@@ -62,8 +63,10 @@ endef
 # release 1.4 (1.0 GHz), on release 1.2's tile
 $(eval $(call frame_top,$(FRAME_R14),r14,$(TOP13_DIR),$(TOP_FLOW),$(TOP_SDC),$(R12)/views,$(R12_GDS)))
 
-# release 2.2 (1.1 GHz), on release 2.1's tile
-$(eval $(call frame_top,$(FRAME_R22),r22,$(G11),$(G11_FLOW),$(G11_SDC),$(R21T)/views,$(R21T_GDS)))
+# release 2.2 (1.1 GHz), on release 2.1's tile; the M4 track beside the end of net _00282_ is
+# kept free while the change is routed, where the reset net's wire otherwise ended 1 nm
+# into a parallel run with it (M4.S.5)
+$(eval $(call frame_top,$(FRAME_R22),r22,$(G11),$(G11_FLOW),$(G11_SDC),$(R21T)/views,$(R21T_GDS),M4 153.45 54.624 153.56 54.648))
 
 # release 3.1 (130 um derivative), on release 3.0's tile
 $(eval $(call frame_top,$(FRAME_R31),r31,$(H13),$(H13_FLOW),$(TOP_SDC),$(H13T)/views,$(H13T_GDS)))

@@ -263,8 +263,25 @@ foreach net $touched {
         odb::dbWire_destroy $wire
     }
 }
+# ECO_KEEPOUT: LAYER X0 Y0 X1 Y1 (um), repeated: boxes that the rerouted nets keep off.
+# The router lets two wires on adjacent tracks overlap by any length, while the
+# platform's DRC deck wants a parallel run of 44 nm or more on M4 to M7 (M4.S.5 and its
+# like), so where a wire of the change ended beside another's end with a shorter run,
+# that place is kept free while the change is routed. The boxes are taken away before
+# the database is saved.
+set keepouts {}
+set keepout_list [expr {[info exists ::env(ECO_KEEPOUT)] ? $::env(ECO_KEEPOUT) : {}}]
+foreach {name x0 y0 x1 y1} $keepout_list {
+    set layer [[ord::get_db_tech] findLayer $name]
+    lappend keepouts [odb::dbObstruction_create $block $layer [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+        [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]]
+    puts "eco: $name kept free from ($x0, $y0) to ($x1, $y1) um while the change is routed"
+}
 global_route -end_incremental -congestion_report_file $reports/eco.congestion.rpt
 detailed_route -output_drc $reports/eco.drc.rpt -droute_end_iter $route_iterations -verbose 1
+foreach keepout $keepouts {
+    odb::dbObstruction_destroy $keepout
+}
 check_antennas -report_file $reports/eco.antenna.rpt
 
 # timing after
