@@ -810,7 +810,11 @@ against the released top's, the hand-off views read back, and for release 3.1
 the spare reach; and the platform's DRC deck on the window around the change
 against the released top's same window, for releases 2.2 and 3.1. Release
 1.4's window, which runs along three long reset nets, takes the deck over an
-hour and runs on its own (``make top-r14-check-eco-drc``). Checks written for these releases and seen to fail on a bad
+hour and runs on its own (``make top-r14-check-eco-drc``). Release 2.2's
+change is routed with one M4 place kept free, where its first route ended 1 nm
+into a parallel run with another net's wire (M4.S.5); the run record *Tops
+1.4, 2.2 and 3.1: sample reader offsets after reset*, section Release 2.2's DRC
+window, gives the attempts. Checks written for these releases and seen to fail on a bad
 input: ``make frame-bench-case-rtl``, ``make frame-scheduler-case``, the
 three ``top-rNN-equiv-case`` targets and ``make top-r31-check-eco-drc-case``
 (the platform's deck on the change's window, with an M2 wire planted 5 nm from

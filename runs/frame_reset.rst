@@ -159,6 +159,34 @@ configurations and the checks after them did not run to an end. A first
 clean run of commit 69dc636 was stopped after 30 minutes, since release 1.4's
 DRC window would have held it for three hours (section Checks).
 
+A clean ``make signoff SIGNOFF_FLAGS=--release`` of commit 69f45c9, with release
+2.2's new route, on a fresh checkout beside the project with an empty build
+folder, started at 18:48. By 23:10 it had given ``SIGNOFF PASS`` with
+``release`` true for 14 of the 15 configurations, ``record`` included:
+
+=====================  ================  ================
+Figure                 ``mlsd_top_r22``  ``mlsd_top_r31``
+=====================  ================  ================
+verdict                33 passed,        33 passed,
+                       antenna N/A       antenna N/A
+setup at SS, func      +70.3 ps          +112.7 ps
+hold at FF, func       +7.3 ps           +6.0 ps
+setup at SS, shift     +668.6 ps         +780.3 ps
+power at TT, workload  199.51 mW         207.52 mW
+static drop            1.67%             1.49%
+cells added / moved    9 / 0             9 / 0
+nets rerouted          23                19
+mutants                27/30, 19/20      27/30, 19/20
+=====================  ================  ================
+
+The five tiles and the tops of releases 1.0, 1.1, 1.2, 1.3, 2.0, 2.1 and 3.0
+passed as well. The project's checks had passed 101 and failed none, release
+3.1's 21 among them (its DRC window 2,464 markers against 2,464, and the
+planted M2 fault found). Release 1.4's sign-off, which make started last, and
+the checks of releases 1.3, 1.4, 2.0, 2.1 and 2.2 were running when these
+records were written. The final DEFs of releases 1.4, 2.2 and 3.1 equal the
+development build's (``f956ab27...``, ``d80e59da...``, ``96cca3fc...``).
+
 Checks
 ======
 
@@ -196,22 +224,74 @@ box runs along three reset nets for 101 um; its two clips of 126 MB took the
 deck 67 minutes beside other runs, so ``make signoff`` leaves that window out
 and it runs on its own. With an M2 wire planted 5 nm from another in release
 3.1's clip the check fails (``make top-r31-check-eco-drc-case``: ``FAIL
-M2.S.1: 1 in release 3.1 against 0 in release 3.0``). Release 2.2 failed by
-one marker of
-M4.S.5, a parallel run of two M4 wires on adjacent tracks under 44 nm, beside
-the rerouted nets::
+M2.S.1: 1 in release 3.1 against 0 in release 3.0``).
+
+Release 2.2's first layout (commit 621331a) failed by one marker of M4.S.5, a
+parallel run of two M4 wires on adjacent tracks under 44 nm, beside the
+rerouted nets::
 
     M4.S.5           150     148
     FAIL  M4.S.5: 150 in release 2.2 against 148 in release 2.0
     FAIL  eco drc: 1 of 17 rules have more markers in release 2.2
 
-The counts are marker edges, two to a marker: the new one lies at (153.493,
-54.648) um, and one more at (169.909, 55.944) um moved by 48 nm from where
-release 2.0 has it. Release 2.0 holds 74 such markers in the same window and
-the sign-off's DRC passed on both tops. The layout was not changed for it, and
-the check stands as a listed miss in ``signoff/pending``. The router does not
-know the rule, so a route again would move such markers rather than remove
-them, and was not tried.
+Release 2.2's DRC window
+========================
+
+The counts are marker edges, two to a marker. The new marker lay at
+(153.493, 54.648) um: the reset net ``net4341``, routed again, ended its M4
+wire on the track at y 54.636 um with a patch to x 153.494, and the wire of
+``_00282_`` on the track above began at x 153.493, a parallel run of 1 nm at
+24 nm spacing. The platform's technology LEF gives M4 a spacing of 24 nm with
+a parallel run of 0 and a corner spacing that holds only where the wires do
+not overlap, so the router takes any overlap as legal; the deck wants 44 nm of
+run. Release 2.0 holds 74 such markers in the same window, and the sign-off's
+DRC passed on both tops. Each attempt below is the ECO of release 2.2 in a
+build folder of its own, the same script with one setting more, and the
+window check on its GDS (25 minutes a run, two side by side):
+
+======================================  ===================  =======================
+Attempt                                 M4.S.5, 2.2 / 2.0    result
+======================================  ===================  =======================
+1. the 21 rerouted nets at double       144 / 146            fail: V5.M6.AUX.2
+   spacing (``create_ndr``) on M4 to M7                      2,198 / 2,192
+2a. the same rule on M4 alone           144 / 146            fail: V5.M6.AUX.2
+                                                             2,208 / 2,194
+2b. the same rule on M4 and M5          144 / 146            fail: V5.M6.AUX.2
+                                                             2,200 / 2,192
+3. the rerouted nets' global routes     not run              stopped: 962 nets
+   held to M2 to M5                                          touching others
+4. the M4 track beside ``_00282_``'s    148 / 148            pass: 21,740 markers
+   end kept free while the change                            against 21,746
+   routes
+======================================  ===================  =======================
+
+Under the spacing rule ``net4341`` left M4 for M6, and the rerouted nets' routes
+held 5, 9 and 6 V5 vias (attempts 1, 2a and 2b), against none in the first
+layout and two in release 2.0's route of the same nets. The new V5.M6.AUX.2
+markers of attempt 1 lie on ``net4341``'s new V5 vias; release 2.0 holds some
+2,200 markers of that class in the window. The rule on ``net4341`` alone, on
+M4, took it to M6 in the same way (four V5 vias) and was not taken to the
+deck. With the layer range lowered before the incremental global route, the
+extraction after routing found 962 nets whose metal touched another net's,
+untouched nets among them, and the stage stopped. The layout kept
+is attempt 4: ``eco/frame_reset.tcl`` puts an M4 obstruction from (153.45,
+54.624) to (153.56, 54.648) um, the track of the marker's wire at the end of
+``_00282_``, for the incremental global and detailed routing, and removes it
+before the database is saved (``ECO_KEEPOUT``, set for release 2.2 alone in
+``eco/frame_reset.mk``). ``net4341`` then takes the M4 track at y 54.540 um
+that it holds in release 2.0, the via counts of the rerouted nets equal the
+first layout's, and the ECO stage gives the same figures (9 gates, 21 nets,
+setup SS +69.4 / +69.3 ps, hold FF +7.8 / +7.8 ps, 0 router violations). The
+window check on that layout, whose final DEF (``d80e59da...``) the build of
+commit 69f45c9 gives again::
+
+    M4.S.5           148     148
+    M5.S.5            26      28
+    V5.M6.AUX.2     2200    2204
+    pass  eco drc: no rule of 17 with markers has more in release 2.2 (21740 markers against 21746)
+
+Releases 1.4 and 3.1 set no keep-out: their ECOs run again on commit 69f45c9
+gave the same final DEFs (``f956ab27...``, ``96cca3fc...``).
 
 Not run or not checked
 ======================

@@ -32,23 +32,21 @@ The change is `eco/frame_reset.patch`, with the testbench's new test
 still build as before: 1.3 is commit 52f1185, 2.0 commit 040294e, 2.1 commit
 b498086 and 3.0 commit 432016c.
 
-The sign-off of each new top on the layouts built at commit 621331a passed
-every check but `record`, which had no row for the new configurations:
-`mlsd_top_r14` 32 passed, `mlsd_top_r31` 32 passed, and `mlsd_top_r22` 31
-passed, with its routing check killed when the machine ran out of memory
-while other runs shared it. Runs of the same layouts with `--record` over the
-checks that give the recorded figures then wrote their rows to
-`runs/signoff.csv` and passed, routing included. The project's checks on
-each new top passed but release 2.2's DRC window, listed below
-(runs/frame_reset.rst, section Checks). A clean `make signoff
-SIGNOFF_FLAGS=--release` of commit df302b4, started at 14:33 on a fresh
-checkout, had given `SIGNOFF PASS` with `release` true for 8 of the 15
-configurations when the work stopped at 16:50 (the five tiles, release 1.0's
-and 1.1's tops and `mlsd_top_r31`, 33 passed, `record` included), and 16 of
-the project's checks had passed and none failed; it did not finish, so the
-design is not signed off as a whole at this commit. Its layouts of releases
-2.2 and 3.1 equal the development build's byte for byte. The figures of the
-new tops below come from the development runs. The tiles' figures come from the clean runs of
+A clean `make signoff SIGNOFF_FLAGS=--release` of commit 69f45c9, started at
+18:48 on a fresh checkout with an empty build folder, had by 23:10 given
+`SIGNOFF PASS` with `release` true for 14 of the 15 configurations: the five
+tiles and the tops of releases 1.0, 1.1, 1.2, 1.3, 2.0, 2.1, 2.2 (33 passed),
+3.0 and 3.1 (33 passed), `record` included. The project's checks had passed
+101 and failed none, release 3.1's all passed. The sign-off of release 1.4's
+top (`mlsd_top_r14`) and the project's checks of releases 1.3, 1.4, 2.0, 2.1
+and 2.2 were still running at this commit, so the design is not signed off
+as a whole at this commit. The final DEFs of releases 1.4, 2.2 and 3.1 in
+that run equal the development build's (`f956ab27...`, `d80e59da...`,
+`96cca3fc...`). The figures of releases 2.2 and 3.1 below come from that run;
+release 1.4's from the development run of commit 621331a, whose layout is
+the same byte for byte, with `record` run apart
+([runs/frame_reset.rst](runs/frame_reset.rst)).
+The tiles' figures come from the clean runs of
 releases 1.3, 2.1 and 3.0
 ([runs/release_1_3.rst](runs/release_1_3.rst),
 [runs/release_2_1.rst](runs/release_2_1.rst),
@@ -101,13 +99,15 @@ Open and unchecked:
   needs new base masks. A change in metal alone from the spare groups was not
   tried. The new tops' Liberty views were not compared arc by arc with the
   released tops'.
-- Release 2.2's change has one marker of M4.S.5 more than release 2.0 in the
-  platform's DRC deck on the window around the change
-  (`make top-r22-check-eco-drc`, listed in `signoff/pending`), a class that
-  release 2.0 holds 74 times in that window and that the sign-off's DRC
-  passed. Release 3.1's window has as many markers as release 3.0's. Release
-  1.4's window runs along three long reset nets and takes the deck over an
-  hour, so `make signoff` leaves it out (`make top-r14-check-eco-drc`).
+- The platform's DRC deck on the window around each change, against the
+  released top's same window, finds no rule with more markers: release 2.2
+  21,740 against 21,746 (`make top-r22-check-eco-drc`), release 3.1 2,464
+  against 2,464. Release 2.2's change is routed with one M4 place kept free,
+  where its first route ended 1 nm into a parallel run with another net's
+  wire (M4.S.5), a rule that the router's technology file does not hold.
+  Release 1.4's window runs along three long reset nets and takes the deck
+  over an hour, so `make signoff` leaves it out (`make
+  top-r14-check-eco-drc`, 26,908 markers against 26,916 on the same layout).
 - The sign-off takes at most twelve bench runs and the top's bench has
   twelve, so the new test `first_edge` runs at the start of the `reset_core`
   run (`+test=first_edge,reset_core`) and not as a run of its own.
@@ -135,8 +135,8 @@ Open and unchecked:
   the check then passed on the same build. No clean run of b06d6ce was made.
 - tool: release 2.1's top has no `[frozen]` table against release 2.0's final
   DEF, because the sign-off refuses a start equal to the final layout
-  ("frozen.start is the final layout itself", tried again at commit 621331a
-  with the same message). `make top-r21-unchanged` stands in: it finds the
+  ("frozen.start is the final layout itself", tried again at commit 69f45c9
+  with signoff 1.6d and the same message). `make top-r21-unchanged` stands in: it finds the
   top's final DEF, netlist, parasitics and feed points equal to release 2.0's
   byte for byte, and fails on a copy with one cell moved. Release 2.2's top,
   which changes release 2.0's, has its frozen check.
