@@ -101,7 +101,8 @@ in the README.
      - The shares are 2.5% at the top and 0.5% in the tile. The decision
        memories are split between the north and south rows.
      - the ir check of both levels, with the top fed at bump sites (layout)
-     - tile passes at 0.32%; top open, see ``signoff/pending``
+     - tile passes at 0.32%; the top passes in every release, 1.40% to 1.67%
+       in the sign-off runs of releases 1.4, 2.2 and 3.1
    * - R7
      - The tile's input hold budget left out the OCV on the top tree below its
        first split (about 25 ps) and the loss of flat against block timing
@@ -157,7 +158,8 @@ in the README.
        and a tile without a power figure fails the analysis (Power).
      - the top's ir check with each tile's power as a load (layout, not run
        yet)
-     - the top's ir check loads each tile with its own run's 11.34 mW; the top's drop is open, see ``signoff/pending``
+     - the top's ir check loads each tile with its own run's power; the top
+       passes, 1.40% to 1.67% in the sign-off runs of releases 1.4, 2.2 and 3.1
    * - S2
      - The trellis state at the start of a block was undefined, so a slot
        could carry metrics and survivors over from its previous block.
