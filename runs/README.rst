@@ -121,6 +121,7 @@ frame_reset.rst    flat       flat timing     +13.3     0         +7.8       non
 frame_reset.rst    mlsd_top   ECO, 3.1        +103.3    0         +6.2       none      0      91,961
 frame_reset.rst    mlsd_top   sign-off, 3.1   +112.7    0         +6.0       0         0      91,961
 frame_reset.rst    flat       flat timing     +26.5     0         +6.2       none      none   91,961
+frame_reset.rst    mlsd_top   release, 1.4    +17.8     0         +5.2       0         0      90,132
 frame_reset.rst    mlsd_top   release, 2.2    +70.3     0         +7.3       0         0      90,132
 frame_reset.rst    mlsd_top   release, 3.1    +112.7    0         +6.0       0         0      91,961
 =================  =========  ==============  ========  ========  =========  ========  =====  ==========

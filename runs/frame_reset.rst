@@ -161,31 +161,34 @@ DRC window would have held it for three hours (section Checks).
 
 A clean ``make signoff SIGNOFF_FLAGS=--release`` of commit 69f45c9, with release
 2.2's new route, on a fresh checkout beside the project with an empty build
-folder, started at 18:48. By 23:10 it had given ``SIGNOFF PASS`` with
-``release`` true for 14 of the 15 configurations, ``record`` included:
+folder, ran from 18:48 to 23:59 (311 minutes, ``make`` exit 0) and gave
+``SIGNOFF PASS`` with ``release`` true for all 15 configurations, ``record``
+included:
 
-=====================  ================  ================
-Figure                 ``mlsd_top_r22``  ``mlsd_top_r31``
-=====================  ================  ================
-verdict                33 passed,        33 passed,
-                       antenna N/A       antenna N/A
-setup at SS, func      +70.3 ps          +112.7 ps
-hold at FF, func       +7.3 ps           +6.0 ps
-setup at SS, shift     +668.6 ps         +780.3 ps
-power at TT, workload  199.51 mW         207.52 mW
-static drop            1.67%             1.49%
-cells added / moved    9 / 0             9 / 0
-nets rerouted          23                19
-mutants                27/30, 19/20      27/30, 19/20
-=====================  ================  ================
+=====================  ================  ================  ================
+Figure                 ``mlsd_top_r14``  ``mlsd_top_r22``  ``mlsd_top_r31``
+=====================  ================  ================  ================
+verdict                33 passed,        33 passed,        33 passed,
+                       antenna N/A       antenna N/A       antenna N/A
+setup at SS, func      +17.8 ps          +70.3 ps          +112.7 ps
+hold at FF, func       +5.2 ps           +7.3 ps           +6.0 ps
+setup at SS, shift     +754.4 ps         +668.6 ps         +780.3 ps
+power at TT, workload  208.88 mW         199.51 mW         207.52 mW
+static drop            1.40%             1.67%             1.49%
+cells added / moved    9 / 0             9 / 0             9 / 0
+nets rerouted          21                23                19
+mutants                27/30, 19/20      27/30, 19/20      27/30, 19/20
+=====================  ================  ================  ================
 
 The five tiles and the tops of releases 1.0, 1.1, 1.2, 1.3, 2.0, 2.1 and 3.0
-passed as well. The project's checks had passed 101 and failed none, release
-3.1's 21 among them (its DRC window 2,464 markers against 2,464, and the
-planted M2 fault found). Release 1.4's sign-off, which make started last, and
-the checks of releases 1.3, 1.4, 2.0, 2.1 and 2.2 were running when these
-records were written. The final DEFs of releases 1.4, 2.2 and 3.1 equal the
-development build's (``f956ab27...``, ``d80e59da...``, ``96cca3fc...``).
+passed as well. The project's checks passed 211 and failed none, among them
+every changed top's parts (release 1.4 19, release 2.2 19, release 3.1 21):
+release 2.2's DRC window (21,740 markers against 21,746), release 3.1's (2,464
+against 2,464, and the planted M2 fault found), and the hand-off views of all
+releases read back. The final DEFs of releases 1.4, 2.2 and 3.1 equal the
+development build's (``f956ab27...``, ``d80e59da...``, ``96cca3fc...``). Three
+top sign-offs ran side by side with the project's checks, and the machine's
+load stood at about 45 on 15 cores.
 
 Checks
 ======

@@ -32,20 +32,16 @@ The change is `eco/frame_reset.patch`, with the testbench's new test
 still build as before: 1.3 is commit 52f1185, 2.0 commit 040294e, 2.1 commit
 b498086 and 3.0 commit 432016c.
 
-A clean `make signoff SIGNOFF_FLAGS=--release` of commit 69f45c9, started at
-18:48 on a fresh checkout with an empty build folder, had by 23:10 given
-`SIGNOFF PASS` with `release` true for 14 of the 15 configurations: the five
-tiles and the tops of releases 1.0, 1.1, 1.2, 1.3, 2.0, 2.1, 2.2 (33 passed),
-3.0 and 3.1 (33 passed), `record` included. The project's checks had passed
-101 and failed none, release 3.1's all passed. The sign-off of release 1.4's
-top (`mlsd_top_r14`) and the project's checks of releases 1.3, 1.4, 2.0, 2.1
-and 2.2 were still running at this commit, so the design is not signed off
-as a whole at this commit. The final DEFs of releases 1.4, 2.2 and 3.1 in
-that run equal the development build's (`f956ab27...`, `d80e59da...`,
-`96cca3fc...`). The figures of releases 2.2 and 3.1 below come from that run;
-release 1.4's from the development run of commit 621331a, whose layout is
-the same byte for byte, with `record` run apart
-([runs/frame_reset.rst](runs/frame_reset.rst)).
+A clean `make signoff SIGNOFF_FLAGS=--release` of commit 69f45c9 on a fresh
+checkout with an empty build folder (18:48 to 23:59, 311 min) gave
+`SIGNOFF PASS` with `release` true for all 15 configurations: the five tiles
+and the tops of releases 1.0, 1.1, 1.2, 1.3, 1.4, 2.0, 2.1, 2.2, 3.0 and 3.1,
+`record` included; the project's checks passed 211 and failed none, the hand-off
+views of every release read back. The final DEFs of releases 1.4, 2.2 and 3.1
+in that run equal the development build's (`f956ab27...`, `d80e59da...`,
+`96cca3fc...`). The figures of the new tops below come from that run
+([runs/frame_reset.rst](runs/frame_reset.rst)); later commits change
+documents and records alone.
 The tiles' figures come from the clean runs of
 releases 1.3, 2.1 and 3.0
 ([runs/release_1_3.rst](runs/release_1_3.rst),
