@@ -822,7 +822,7 @@ another).
 
 ``make ci`` adds the bench of the patched copy on release 1.4's configuration
 (``make frame-bench``), which stands for all three, and the scheduler's check
-with its failing case. On a clean clone of commit 621331a with an empty
-``HOME``, sharing the machine with the three tops' sign-off runs, ``.ci/run``
-took 1,656 s (27.6 min) and ended with ``checks: 29 passed, 0 failed``; the
-three new targets took 59 s, 1 s and 1 s of it and the top's bench 474 s.
+with its failing case. On a clean clone of commit 4a5e746 with an empty
+``HOME``, alone on the machine, ``.ci/run`` took about 25 minutes (00:07 to
+00:32) and ended with ``checks: 29 passed, 0 failed``; ``make frame-bench``
+took 80 s of it.
